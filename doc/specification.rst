@@ -1,0 +1,572 @@
+.. ============================================================================
+.. specification.rst: Pajuil-ULTA design specification
+.. ============================================================================
+
+==================================
+Pajuil-ULTA design specification
+==================================
+
+Pajuil-ULTA is the uplink front end of a central unit that combines four
+frequency-locked radio sites. Each site sends two antennas of 30.72 Msps
+12-bit I/Q over one 8b/10b fronthaul lane at 2.4576 Gb/s. The block aligns
+the four sites in time and drives one complex sample of every site, per
+antenna, on a 128-bit bus to the joint detector. It is built in IHP SG13G2
+at 122.88 MHz as a top level (``ulta_top``) with four copies of one hardened
+partition (``ulta_site``), a receive PHY black box (``rxphy_x4``), eight
+512x32 queue SRAMs inside the partitions and four 256x32 capture SRAMs.
+
+Ports and registers are specified in the interface specification. This
+document gives the function, the timing behaviour that verification needs,
+the clocks, the floorplan and the derivation of the main sizes.
+
+1. Overview
+===========
+
+1.1 Data flow
+-------------
+
+The PHY delivers one 16-bit word per lane per ``clk_core`` cycle. One sample
+period of 30.72 Msps is four cycles. The partition of site *k* deframes lane
+*k*, checks each frame's CRC-16, and writes the samples into two queue SRAMs,
+one per antenna, at the address given by the sample's timestamp. Its read
+side reads the queue at the common timeline minus the site's delay, keeps a
+four-sample window per antenna, and a shared cubic Farrow interpolator
+applies the fractional part of the delay. The partition emits one real
+sample per cycle.
+
+The top pairs I and Q of each site and drives the aligned sample bus at the
+north edge. It captures 256 aligned antenna-0 samples of every site,
+cross-correlates sites 1 to 3 against site 0 over lags -16 to +16 and updates
+the delays of sites 1 to 3 through a loop filter. An AXI4-Lite register file
+on its own clock configures the block.
+
+1.2 Levels and sizes
+--------------------
+
+The design has the following levels and macros.
+
+=================================  =========  ================================  ====================
+Level or macro                     Instances  Contents                          Planned size
+=================================  =========  ================================  ====================
+ulta_top                           1          PHY interface, pipelines,         14,000 own cells
+                                              timeline, capture, correlator,
+                                              loop filter, AXI4-Lite, registers
+ulta_site                          4          deframer, CRC-16, write side,     16,000 cells each
+                                              queue, read side, Farrow
+RM_IHPSG13_1P_512x32_c2_bm_bist    8          jitter queue, one per antenna     416.64 x 191.34 um
+RM_IHPSG13_1P_256x32_c2_bm_bist    4          capture buffer, one per site      416.64 x 118.78 um
+rxphy_x4                           1          four-lane receive PHY             700 x 450 um
+=================================  =========  ================================  ====================
+
+The sizing parameter ``CORR_LANES`` (1 to 4) sets the number of complex MAC
+lanes of the correlator. It is defined once in ``ulta_pkg``, which the RTL
+and the testbenches import.
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+Two clocks enter at the west edge. They share a source but have no
+controlled phase at the block boundary, so they are treated as asynchronous.
+
+=========  ==============  ================  ============  ==============================
+Clock      Source port     Functional period Shift period  Domain
+=========  ==============  ================  ============  ==============================
+clk_core   clk_core        8.138 ns          40 ns         everything except the AXI slave
+clk_axi    clk_axi         16.276 ns         40 ns         AXI4-Lite slave, its crossing end
+=========  ==============  ================  ============  ==============================
+
+Setup uncertainty is 240 ps and hold uncertainty 50 ps on both clocks in
+every mode. Timing is signed off at the slow corner (1.08 V, 125 C) with 5%
+on-chip variation, and hold also at the fast corner.
+
+Every signal between the domains crosses through a two-flop synchronizer
+(``ulta_sync``) or through a request and acknowledge handshake whose data is
+held stable while the request is in flight. Each crossing path is bounded by
+``set_max_delay`` of one ``clk_core`` period (8.138 ns) with the hold check
+removed.
+
+2.2 Resets
+----------
+
+Each domain has its own active-low reset: ``rst_n`` for ``clk_core`` and
+``s_axi_aresetn`` for ``clk_axi``. Each is asserted asynchronously and
+released through a two-flop reset synchronizer (``ulta_reset_sync``) in its
+domain. ``scan_mode`` bypasses the synchronizers. Each partition has its own
+reset synchronizer on its ``rst_n`` port, which the top drives from its
+synchronized core reset.
+
+A reset of ``clk_core`` alone returns the whole core domain to its reset
+state: timeline, partitions, queues, slot tables, correlator, loop filter
+and every register of the register file. A reset of ``clk_axi`` alone returns
+the AXI slave to idle and leaves the register file as it is.
+
+The AXI crossing has one end in each domain. Each end is cleared by its own
+reset asynchronously and by the other domain's reset synchronously: the
+other domain's reset state passes through a two-flop synchronizer, assertion
+and release alike, and acts as a synchronous clear. A register write is a
+single ``clk_core`` cycle, so it takes effect whole or not at all. The
+outcome of a transfer that a reset cuts is given in the interface
+specification, section 4.4.
+
+2.3 Modes
+---------
+
+The modes are ``func`` and ``shift``. In ``shift`` both ``scan_en`` and
+``scan_mode`` are 1 and both clocks run at 25 MHz. Full scan covers every
+flip-flop except those of the PHY. Chains are stitched by location, each
+within one clock domain, with at most 1,000 flip-flops per chain and none
+ending on a synchronizer's first stage. Each partition has two chains and
+the top four (three in ``clk_core``, one in ``clk_axi``), twelve in all.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``ulta_clock_gate``, with the test
+enable driven by ``scan_en`` or ``scan_mode``. The gated banks are the
+correlator with its accumulators, the capture write path, the loop filter and
+the Farrow pipeline of a disabled site.
+
+3. Lane and frame format
+========================
+
+3.1 Lane words
+--------------
+
+Lane *i* of the PHY carries site *i*. Each cycle it gives a 16-bit word
+(``lane_data``), two K-character flags (``lane_k``, bit 1 for the upper
+byte), a valid flag (``lane_valid``) and a code error flag (``lane_err``).
+
+3.2 Frame
+---------
+
+A frame carries 32 sample periods of both antennas in 128 words. Its words
+are numbered 0 to 127 from the start word.
+
+=========  ============================  =================================================
+Word       Content                       Rule
+=========  ============================  =================================================
+0          start word                    ``lane_k`` = 11, ``lane_data`` = 0xFBFB (K27.7 twice)
+1          timestamp bits 31:16          data word
+2          timestamp bits 15:0           data word, bits 4:0 must be 0
+3          sequence number               data word, covered by the CRC only
+4 to 99    payload, 96 words             3 words per sample period
+100        CRC-16                        data word
+101 to 127 idle                          any content, not checked
+=========  ============================  =================================================
+
+A data word has ``lane_valid`` = 1, ``lane_k`` = 00 and ``lane_err`` = 0.
+The timestamp *T* counts sample periods and is a multiple of 32. Sample
+period *n* of the frame (0 to 31) has the index *T* + *n*.
+
+Sample period *n* is carried in words 4 + 3\ *n* to 6 + 3\ *n* as one 48-bit
+group *G* = {a0_i, a0_q, a1_i, a1_q}, each a 12-bit two's-complement value.
+Word 4 + 3\ *n* holds *G*\ [47:32], word 5 + 3\ *n* holds *G*\ [31:16] and word
+6 + 3\ *n* holds *G*\ [15:0].
+
+3.3 CRC
+-------
+
+The CRC is CRC-16 with polynomial 0x1021, start value 0xFFFF, no bit
+reflection and no final inversion (the CRC-16/IBM-3740 parameters, check value
+0x29B1 for the ASCII string 123456789). It covers words 1 to 99, each taken
+most significant bit first. Word 100 must equal the CRC register after word
+99.
+
+3.4 Framing and lock
+--------------------
+
+An unlocked deframer starts a frame at any start word. A locked deframer
+expects the next start word exactly 128 cycles after the previous one. A frame
+is abandoned, and the deframer unlocks, when any of the following occurs:
+
+- a word among 1 to 100 that is not a data word;
+- a timestamp whose bits 4:0 are not 0;
+- while locked, a timestamp that is not the previous frame's timestamp plus 32;
+- while locked, no start word in the cycle 128 cycles after the previous one.
+
+A frame whose CRC passes locks the deframer and becomes the reference for the
+next timestamp. A frame whose CRC fails unlocks it. Every frame that started
+and did not pass its CRC, including an abandoned one, counts one CRC error.
+While its reset is asserted a partition ignores lane words.
+
+4. Jitter queue
+===============
+
+4.1 Write side
+--------------
+
+Each antenna has one 512x32 queue SRAM. Sample *T* + *n* of a frame is
+written at address (*T* + *n*) mod 512 as {8'b0, i[11:0], q[11:0]}, to both
+antenna SRAMs in the same cycle. A sample is complete at its third payload
+word, so during the payload samples arrive one every three cycles. Frames
+start on a multiple of 32 sample periods, so the queue holds 16 frame slots;
+the slot of index *j* is *j*\ [8:5].
+
+4.2 Slot table
+--------------
+
+A slot table in flip-flops holds, for each of the 16 slots, a good bit and a
+23-bit tag (the frame's timestamp bits 31:9). A frame in progress is tracked
+by one record: its slot, the number of its samples written so far (0 to 32)
+and whether it is still open.
+
+- When a frame's header is accepted, its record opens with a count of 0. If
+  the previous record is still open (its frame was abandoned), that record's
+  slot entry is cleared first.
+- Each sample written to the queue increments the count.
+- At the CRC word the record closes. A passing CRC sets the slot's entry to
+  good with the frame's tag, and a failing CRC clears the entry.
+- An abandoned frame leaves its record open, so the old entry stays in use
+  for the samples that the abandoned frame did not overwrite, until the next
+  frame's header.
+- Reset clears every entry and the record. Loss of framing clears nothing
+  else.
+
+A read of index *j* is good when all of the following hold, and is otherwise
+zeroed and counted as an underrun:
+
+- the entry of slot *j*\ [8:5] is good and its tag equals *j*\ [31:9];
+- no open record for slot *j*\ [8:5] has a count greater than *j*\ [4:0];
+- no write to address *j*\ [8:0] is waiting in the write buffer.
+
+The second rule keeps an older frame readable while a new frame overwrites
+its slot, so the full depth of the queue is usable. The third can only meet
+a sample that is due within two cycles of its frame's CRC word. A sample is
+therefore never read before its frame's CRC has passed.
+
+An overrun is counted when a frame's header is accepted into a slot whose
+entry is good and whose last sample ({tag, slot, 5'b11111}) is not before the
+index of the most recent read, as a signed 32-bit difference. It means the
+frame arrived more than the queue's depth ahead of its use.
+
+4.3 Port schedule
+-----------------
+
+Each queue SRAM is single-port. In one sample period it serves up to two
+writes (one sample every three cycles) and up to two reads (one slip). Reads
+take fixed cycles of the period and a write that meets a read waits in a
+one-entry write buffer for the next free cycle. No write is ever lost.
+
+5. Read side
+============
+
+5.1 Delay and window
+--------------------
+
+The delay of site *k* is *τ* = *D* + *F*/65536 sample periods, with a 9-bit
+integer *D* and a 16-bit fraction *F* (``cfg_delay``, ``cfg_frac``). For the
+output of timeline value *v* the read side uses *m* = *v* - *D* and a window
+of four samples per antenna, *W* = [*x*\ (*m*\ +1), *x*\ (*m*), *x*\ (*m*\ -1),
+*x*\ (*m*\ -2)]. The read side samples *D* and *F* together once per sample
+period, at the read for *v*, and carries *F* with the window to the
+interpolator.
+
+Each sample is read once and then moves along the window. With *m'* the
+previous period's value:
+
+=====================  ===============================  ====================
+*m* - *m'*             Reads this period                Window shift
+=====================  ===============================  ====================
+1                      *x*\ (*m*\ +1)                   1
+2 (slip forward)       *x*\ (*m*), then *x*\ (*m*\ +1)  2
+0 (slip back)          none                             0
+any other              *x*\ (*m*\ +1)                   1
+=====================  ===============================  ====================
+
+After a jump of the delay or the timeline by more than one sample, the
+window holds older samples for the next three periods. A zeroed read enters
+the window as zero. Each antenna's output carries a zero flag when any of its
+four window samples was zeroed, or when the site is disabled.
+
+5.2 Farrow interpolator
+-----------------------
+
+One cubic Lagrange interpolator in Horner form, with three multipliers, is
+shared by four streams (antenna 0 I, antenna 0 Q, antenna 1 I, antenna 1 Q),
+one per cycle in that order. For each stream, with the window values
+*z*\ :sub:`-1` = *x*\ (*m*\ +1), *z*\ :sub:`0` = *x*\ (*m*), *z*\ :sub:`1` =
+*x*\ (*m*\ -1), *z*\ :sub:`2` = *x*\ (*m*\ -2) as signed 12-bit integers, it
+computes the value at *m* - *F*/65536 exactly as below. ``>>>`` is an
+arithmetic shift right (floor) and every width is large enough that nothing
+overflows before the final saturation.
+
+==========================================================  ==========================
+Step                                                        Meaning
+==========================================================  ==========================
+mu = F[15:6]                                                10-bit fraction
+u = (mu * 10923) >> 10                                      mu / 6 in units of 2^-16
+d3 = z2 - z-1 + 3 * (z0 - z1)                               6 c3
+e2 = 3 * (z-1 - 2 * z0 + z1)                                6 c2
+d1 = 6 * z1 - 2 * z-1 - 3 * z0 - z2                         6 c1
+p3 = d3 * mu
+a2 = e2 + (p3 >>> 10)
+p2 = a2 * mu
+a1 = d1 + (p2 >>> 10)
+p1 = a1 * u
+y = (z0 << 3) + (p1 >>> 13)                                 3 fractional bits
+out = y saturated to [-32768, 32767]                        16-bit output
+==========================================================  ==========================
+
+With *F* = 0 the output is *z*\ :sub:`0` << 3 exactly. A disabled site's
+Farrow pipeline is clock-gated and its outputs are 0 with the zero flag set.
+
+5.3 Partition output
+--------------------
+
+The partition emits one word per cycle on ``smp_data`` with ``smp_valid``,
+``smp_ant``, ``smp_q``, ``smp_zero`` and ``smp_frame``. The four words of
+timeline value *v* follow in consecutive cycles in the stream order above.
+``smp_frame`` is set on all four words when *v* is a multiple of 32.
+
+6. Top data path
+================
+
+6.1 PHY interface and pipelines
+-------------------------------
+
+All 80 PHY outputs go straight into flip-flops placed at the PHY's pins and
+the 20 PHY inputs come straight from flip-flops. One pipeline stage each way
+joins the PHY interface, the timeline and the register file to each
+partition, with the same depth for all four sites.
+
+6.2 Timeline
+------------
+
+The timeline is a 32-bit count of sample periods with a 2-bit phase. After a
+core reset both are 0. The cycle that follows the second rising edge of
+``clk_core`` at which ``rst_n`` is sampled high is the tick of value 0 (phase
+0). Each later tick, four cycles after the one before, shows the value plus
+one. The tick of value *v* is written *t*\ (*v*).
+
+Software loads the timeline through ``TL_LOAD`` and ``TL_CTRL``. An armed
+load takes effect at the next tick whose value would be a multiple of 256:
+that tick shows ``TL_LOAD`` instead, and the timeline counts on from it. The
+phase is never changed by a load. The first load marks the timeline as
+loaded; until then the loop filter holds every delay.
+
+6.3 Sample bus and latency
+--------------------------
+
+The top pairs each site's I and Q and registers the bus at the north pins.
+``sb_data`` holds site *k*'s I in bits 32\ *k*\ +15:32\ *k* and Q in bits
+32\ *k*\ +31:32\ *k*\ +16. For timeline value *v*, the antenna-0 word is on
+the bus in cycle *t*\ (*v*) + 13 and the antenna-1 word in cycle
+*t*\ (*v*) + 15, each with ``sb_valid`` = 1 and ``sb_ant`` set to the antenna;
+``sb_valid`` is 0 in the other cycles. ``sb_frame`` is set with both words when
+*v* is a multiple of 32. After a core reset the words of timeline values
+below 4 may be missing; from 4 on every word is present.
+
+The latency beyond the programmed delay has two constant parts.
+
+- Output latency, 13 cycles: from *t*\ (*T* + *D*) to sample *T* of antenna 0
+  at the north pins. Antenna 1 is measured from its own slot,
+  *t*\ (*T* + *D*) + 2, and has the same latency.
+- Input latency, 9 cycles: a frame whose first sample is *T*\ :sub:`0` is
+  delivered whole when its CRC word is at the PHY pins no later than cycle
+  *t*\ (*T*\ :sub:`0` + *D*) - 9, in a period without a slip. One cycle later
+  its first sample is zeroed and counted as an underrun.
+
+The sum is 22 cycles against the limit of 23. The input part includes the
+one-period look-ahead of the interpolator, because *x*\ (*T*\ :sub:`0`) is
+first read as *x*\ (*m*\ +1) for timeline value *T*\ :sub:`0` + *D* - 1. The
+derivation is in section 9.2.
+
+With the frame's start word at the PHY pins in cycle *a*, its CRC word
+arrives in cycle *a* + 100, so the frame is delivered whole when
+*a* + 100 ≤ *t*\ (*T*\ :sub:`0` + *D*) - 9. A frame whose timestamp arrives
+more than the queue's depth ahead of its use overwrites samples still waiting
+and counts an overrun.
+
+7. Correlator and loop
+======================
+
+7.1 Capture
+-----------
+
+Captures start only while ``LOOP_CTRL.ENABLE`` is 1. A capture takes the
+antenna-0 bus words of 256 consecutive timeline values *C* to *C* + 255 of
+all four sites into the four capture SRAMs (address *v* - *C*, data
+{Q, I}), in 1,024 cycles. *C* is a multiple of 256. The first capture starts
+at the first multiple of 256 whose tick comes at least 8 cycles after the
+enable reaches the core domain. Each later capture starts at the first
+multiple of 256 whose tick comes at least 8 cycles after the previous update.
+A site's capture is marked zeroed when any of its 256 words carried the zero
+flag.
+
+7.2 Correlation
+---------------
+
+For each site *k* from 1 to 3 and each lag *l* from -16 to +16 the
+correlator computes
+
+  *C*\ :sub:`k`\ (*l*) = sum over *n* = 0..255 of *a*\ :sub:`k`\ [*n*] · conj(*a*\ :sub:`0`\ [*n* + *l*])
+
+where *a* is the captured sample reduced to 8 bits per component,
+*a* = sat8(*x* >>> ``CORR_SHIFT``) for each of I and Q, and terms with
+*n* + *l* outside 0 to 255 are zero. With *b* = *a*\ :sub:`0`\ [*n* + *l*], the
+real part adds *a*\ :sub:`r`\ ·\ *b*\ :sub:`r` + *a*\ :sub:`i`\ ·\ *b*\ :sub:`i`
+and the imaginary part adds *a*\ :sub:`i`\ ·\ *b*\ :sub:`r` -
+*a*\ :sub:`r`\ ·\ *b*\ :sub:`i`. The accumulators are 26-bit signed and cannot
+overflow.
+
+A positive lag *l* means that site *k* is early by *l* samples against site
+0, so its delay must grow.
+
+7.3 Schedule
+------------
+
+The ``CORR_LANES`` lanes take adjacent lags of one site in each pass. A pass
+reads the site-*k* SRAM once per cycle and shares the word among the lanes;
+the site-0 words step through a one-word register per lane. A pass takes
+256 + ``CORR_LANES`` - 1 cycles, and each capture SRAM is read at most once
+per cycle. Lags beyond +16 in the last pass are computed and discarded. The
+update interval is
+
+  3 · ceil(33 / ``CORR_LANES``) · (256 + ``CORR_LANES`` - 1) + 1,024 cycles
+
+plus the peak and loop arithmetic, rounded up to the next capture start
+(a multiple of 1,024 cycles). The table gives it for each lane count.
+
+==========  ================  ===================  ========================
+CORR_LANES  MAC work, cycles  Capture and passes   Update interval, cycles
+==========  ================  ===================  ========================
+1           25,344            26,368               26,624 (216.7 us)
+2           12,672            14,131               14,336 (116.7 us)
+3           8,448             9,538                10,240 (83.3 us)
+4           6,336             8,017                8,192 (66.7 us)
+==========  ================  ===================  ========================
+
+The interval is measured as four times the difference of ``CAPTURE_TL``
+between successive updates, and must not exceed the MAC work divided by the
+lanes plus 2,000 cycles.
+
+7.4 Peak
+--------
+
+For each site *k* and lag *l*, with *r* and *i* the real and imaginary sums,
+the magnitude is
+
+  mag = max(\|r\|, \|i\|) + ((3 · min(\|r\|, \|i\|)) >> 3)
+
+as a 27-bit unsigned value. The peak lag *p* is the lag of the largest
+magnitude, the lowest lag on a tie. *S* is the sum of all 33 magnitudes. The
+peak is flagged, and the site's delay held, in any of these cases:
+
+- edge: *p* is -16 or +16;
+- weak: 528 · mag(*p*) < ``THRESH`` · *S*, with ``THRESH`` an 8-bit value
+  with four fractional bits (the peak is below ``THRESH``/16 times the mean);
+- zeroed: the capture of site 0 or of site *k* was marked zeroed.
+
+Otherwise, with *m*\ :sub:`-`, *m*\ :sub:`0`, *m*\ :sub:`+` the magnitudes at
+*p* - 1, *p*, *p* + 1, *num* = *m*\ :sub:`+` - *m*\ :sub:`-` and
+*den* = 2·\ *m*\ :sub:`0` - *m*\ :sub:`-` - *m*\ :sub:`+`, the parabola's
+vertex lies at
+
+  delta = sign(*num*) · floor(\|*num*\| · 32768 / *den*), or 0 when *den* is 0
+
+in units of 2^-16 sample, and the measured offset is
+*offset* = *p* · 65536 + delta (21-bit signed). At an edge, delta is 0.
+
+7.5 Loop filter
+---------------
+
+After the third site's peak the loop updates sites 1 to 3 together. For each
+site the step is
+
+  step = clamp((*offset* · ``GAIN``) >>> 8, -65535, +65535)
+
+with ``GAIN`` an 8-bit value (0 to 255/256), so one update moves the delay by
+less than one sample. With *τ* = *D* · 65536 + *F*, the new delay is
+
+  *τ*' = min(max(*τ* + step, ``D_MIN`` · 65536), ``D_MAX`` · 65536 + 65535)
+
+so the integer saturates at the programmed limits and never wraps. A flagged
+peak, or a timeline that has not been loaded, gives step = 0. When the
+fraction wraps, *D* changes by one and the read pointer slips by one sample
+(section 5.1). Site 0 is the reference and keeps its programmed delay. The
+acquisition range is therefore ±15 samples: an offset of 16 or more lands on
+the edge lag and is held.
+
+A software write to a site's ``DELAY`` register in the cycle of an update
+wins, and that site's step is dropped.
+
+8. Floorplan
+============
+
+8.1 Placement
+-------------
+
+The PHY abuts the middle of the south edge with a 30 um halo free of cells
+and no signal routing over it. The four partitions stand in two columns,
+``u_site0`` and ``u_site1`` on the west (lower, upper, R0), ``u_site2`` and
+``u_site3`` on the east (lower, upper, mirrored MY so their pins face the
+centre). The correlator, the capture SRAMs and the bus registers sit at the
+north centre. The channel between the two partitions of a column is at most
+50 um. The AXI4-Lite ports and both clocks enter through the west column's
+channel, and the resets and scan ports through a 40 um corridor along the
+north edge above ``u_site1``. The PHY interface flip-flops are fenced in a
+band 30 to 130 um north of the PHY.
+
+8.2 Partition
+-------------
+
+A partition's two queue SRAMs sit side by side along one edge with their pins
+facing the logic. Its pins lie on the edge that faces the central column,
+lane pins near the end nearer the PHY and sample pins nearer the north. Its
+size comes from 54% starting utilisation at the first synthesis. Signals use
+Metal1 to Metal5, with TopMetal1 straps as its supply pins.
+
+9. Derivations
+==============
+
+9.1 Queue depth
+---------------
+
+Let a frame's start word reach the PHY pins *A* sample periods after the tick
+of its timestamp, *a* = *t*\ (*T*\ :sub:`0`) + 4\ *A*. Section 6.3 gives the
+smallest delay, *D* ≥ *A* + (100 + 9) / 4, about *A* + 27.3. The next frame
+in the same slot, 512 periods later, writes its sample *n* about 10 + 3\ *n*
+cycles after its start word, and the old sample *n* must have been read
+before that, as the look-ahead for timeline value *T*\ :sub:`0` + *n* + *D* - 1.
+For *n* = 31 this gives *D* < *A* + 508. About 480 sample periods (15.6 us)
+of the 512-entry queue are therefore usable for jitter. Without the second
+read rule of section 4.2, the new frame's header would retire the whole slot
+and the upper limit would fall by about 28 periods.
+
+9.2 Latency
+-----------
+
+Counting registers from the CRC word at the PHY pins in cycle *c*: the PHY
+interface flip-flop (*c* + 1), the lane stage (*c* + 2), the partition's input
+register (*c* + 3) and the slot table (*c* + 4). The read of index *j* checks
+the table in the cycle in which its address is presented. The read for
+timeline value *v* presents its address in cycle *t*\ (*v*) - 1; the SRAM's
+output register follows at *t*\ (*v*) + 1, the window at *t*\ (*v*) + 3, and
+the seven-stage Farrow pipeline (coefficients, three multiplications with
+their additions, saturation) puts antenna 0 I at the partition's output in
+*t*\ (*v*) + 10 and Q in *t*\ (*v*) + 11. The top's sample stage and the bus
+register add two cycles, so antenna 0 is at the north pins in
+*t*\ (*v*) + 13.
+
+The first sample of a frame is first read one period early, as the window's
+look-ahead, so *c* + 4 ≤ *t*\ (*T*\ :sub:`0` + *D*) - 4 - 1, which gives
+the input latency of 9 cycles.
+
+9.3 PHY port
+------------
+
+The PHY's outputs change 5.29 ns after its clock pin and its inputs need
+5.29 ns of setup. Of the 8.138 ns period, 8.138 - 5.29 - 0.24 = 2.61 ns
+remain for wire, setup and clock skew, and 2.34 ns once the 5% late derate
+stretches the 5.29 ns arc to 5.55 ns. The capture and launch flip-flops are
+therefore fenced just outside the halo and the PHY's clock pin is balanced
+against them, with a target skew of 100 ps.
+
+9.4 Power
+---------
+
+The IR-drop limit of 3% on VDD and VSS is shared: 1.0% in the partition and
+2.0% at the top, because the drops add. VDDA is held to 2.0% at the top. The
+PHY draws 70 mA from VDDA and 20 mA from VDD. TopMetal2 carries 16 mA per um
+of width (DC), so the 70 mA of VDDA needs at least 4.4 um of strap; the
+straps are at least 20 um wide.

@@ -1,0 +1,396 @@
+/* ============================================================================
+   rxphy_x4_typ_1p20V_25C.lib: receive PHY timing view, typ corner
+   ============================================================================ */
+
+library (rxphy_x4_typ_1p20V_25C) {
+  technology (cmos);
+  delay_model : table_lookup;
+  time_unit : "1ns";
+  voltage_unit : "1V";
+  current_unit : "1mA";
+  leakage_power_unit : "1nW";
+  pulling_resistance_unit : "1kohm";
+  capacitive_load_unit (1, pf);
+  nom_process : 1;
+  nom_temperature : 25;
+  nom_voltage : 1.2;
+  operating_conditions (typ_1p20V_25C) {
+    process : 1;
+    temperature : 25;
+    voltage : 1.2;
+  }
+  default_operating_conditions : typ_1p20V_25C;
+  voltage_map (VDD, 1.2);
+  voltage_map (VDDA, 1.2);
+  voltage_map (VSS, 0);
+  input_threshold_pct_rise : 50;
+  input_threshold_pct_fall : 50;
+  output_threshold_pct_rise : 50;
+  output_threshold_pct_fall : 50;
+  slew_lower_threshold_pct_rise : 20;
+  slew_upper_threshold_pct_rise : 80;
+  slew_lower_threshold_pct_fall : 20;
+  slew_upper_threshold_pct_fall : 80;
+  slew_derate_from_library : 1;
+  default_max_transition : 1;
+  default_max_capacitance : 0.2;
+  default_fanout_load : 1;
+  default_input_pin_cap : 0.004;
+  default_output_pin_cap : 0;
+  default_inout_pin_cap : 0;
+  default_cell_leakage_power : 0;
+  default_leakage_power_density : 0;
+
+  lu_table_template (phy_drive) {
+    variable_1 : input_net_transition;
+    variable_2 : total_output_net_capacitance;
+    index_1 ("0.02, 0.05, 0.1, 0.2, 0.5, 1");
+    index_2 ("0.001, 0.005, 0.01, 0.02, 0.05, 0.1, 0.2");
+  }
+  type (bus_64) {
+    base_type : array;
+    data_type : bit;
+    bit_width : 64;
+    bit_from : 63;
+    bit_to : 0;
+    downto : true;
+  }
+  type (bus_20) {
+    base_type : array;
+    data_type : bit;
+    bit_width : 20;
+    bit_from : 19;
+    bit_to : 0;
+    downto : true;
+  }
+  type (bus_8) {
+    base_type : array;
+    data_type : bit;
+    bit_width : 8;
+    bit_from : 7;
+    bit_to : 0;
+    downto : true;
+  }
+  type (bus_4) {
+    base_type : array;
+    data_type : bit;
+    bit_width : 4;
+    bit_from : 3;
+    bit_to : 0;
+    downto : true;
+  }
+
+  cell (rxphy_x4) {
+    area : 315000;
+    is_macro_cell : true;
+    dont_touch : true;
+    dont_use : true;
+    interface_timing : true;
+    pg_pin (VDD) {
+      voltage_name : VDD;
+      pg_type : primary_power;
+    }
+    pg_pin (VDDA) {
+      voltage_name : VDDA;
+      pg_type : primary_power;
+    }
+    pg_pin (VSS) {
+      voltage_name : VSS;
+      pg_type : primary_ground;
+    }
+
+    pin (clk) {
+      direction : input;
+      clock : true;
+      capacitance : 0.02;
+      max_transition : 0.5;
+      related_power_pin : VDD;
+      related_ground_pin : VSS;
+    }
+
+    bus (rx_p) {
+      bus_type : bus_4;
+      direction : input;
+      capacitance : 0.05;
+      related_power_pin : VDDA;
+      related_ground_pin : VSS;
+    }
+
+    bus (rx_n) {
+      bus_type : bus_4;
+      direction : input;
+      capacitance : 0.05;
+      related_power_pin : VDDA;
+      related_ground_pin : VSS;
+    }
+
+    bus (ctl) {
+      bus_type : bus_20;
+      direction : input;
+      capacitance : 0.004;
+      max_transition : 1;
+      related_power_pin : VDD;
+      related_ground_pin : VSS;
+      timing () {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint (scalar) {
+          values ("5.29");
+        }
+        fall_constraint (scalar) {
+          values ("5.29");
+        }
+      }
+      timing () {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint (scalar) {
+          values ("0");
+        }
+        fall_constraint (scalar) {
+          values ("0");
+        }
+      }
+    }
+
+    bus (rxd) {
+      bus_type : bus_64;
+      direction : output;
+      max_capacitance : 0.2;
+      related_power_pin : VDD;
+      related_ground_pin : VSS;
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise (phy_drive) {
+          index_1 ("0.02, 0.05, 0.1, 0.2, 0.5, 1");
+          index_2 ("0.001, 0.005, 0.01, 0.02, 0.05, 0.1, 0.2");
+          values ( \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29" \
+          );
+        }
+        cell_fall (phy_drive) {
+          index_1 ("0.02, 0.05, 0.1, 0.2, 0.5, 1");
+          index_2 ("0.001, 0.005, 0.01, 0.02, 0.05, 0.1, 0.2");
+          values ( \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29" \
+          );
+        }
+        rise_transition (phy_drive) {
+          index_1 ("0.02, 0.05, 0.1, 0.2, 0.5, 1");
+          index_2 ("0.001, 0.005, 0.01, 0.02, 0.05, 0.1, 0.2");
+          values ( \
+            "0.0412, 0.0462, 0.0525, 0.0649, 0.1024, 0.1647, 0.2895", \
+            "0.0412, 0.0462, 0.0525, 0.0649, 0.1024, 0.1647, 0.2895", \
+            "0.0412, 0.0462, 0.0525, 0.0649, 0.1024, 0.1647, 0.2895", \
+            "0.0412, 0.0462, 0.0525, 0.0649, 0.1024, 0.1647, 0.2895", \
+            "0.0412, 0.0462, 0.0525, 0.0649, 0.1024, 0.1647, 0.2895", \
+            "0.0412, 0.0462, 0.0525, 0.0649, 0.1024, 0.1647, 0.2895" \
+          );
+        }
+        fall_transition (phy_drive) {
+          index_1 ("0.02, 0.05, 0.1, 0.2, 0.5, 1");
+          index_2 ("0.001, 0.005, 0.01, 0.02, 0.05, 0.1, 0.2");
+          values ( \
+            "0.0411, 0.0456, 0.0512, 0.0625, 0.0961, 0.1523, 0.2645", \
+            "0.0411, 0.0456, 0.0512, 0.0625, 0.0961, 0.1523, 0.2645", \
+            "0.0411, 0.0456, 0.0512, 0.0625, 0.0961, 0.1523, 0.2645", \
+            "0.0411, 0.0456, 0.0512, 0.0625, 0.0961, 0.1523, 0.2645", \
+            "0.0411, 0.0456, 0.0512, 0.0625, 0.0961, 0.1523, 0.2645", \
+            "0.0411, 0.0456, 0.0512, 0.0625, 0.0961, 0.1523, 0.2645" \
+          );
+        }
+      }
+    }
+
+    bus (rxk) {
+      bus_type : bus_8;
+      direction : output;
+      max_capacitance : 0.2;
+      related_power_pin : VDD;
+      related_ground_pin : VSS;
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise (phy_drive) {
+          index_1 ("0.02, 0.05, 0.1, 0.2, 0.5, 1");
+          index_2 ("0.001, 0.005, 0.01, 0.02, 0.05, 0.1, 0.2");
+          values ( \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29" \
+          );
+        }
+        cell_fall (phy_drive) {
+          index_1 ("0.02, 0.05, 0.1, 0.2, 0.5, 1");
+          index_2 ("0.001, 0.005, 0.01, 0.02, 0.05, 0.1, 0.2");
+          values ( \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29" \
+          );
+        }
+        rise_transition (phy_drive) {
+          index_1 ("0.02, 0.05, 0.1, 0.2, 0.5, 1");
+          index_2 ("0.001, 0.005, 0.01, 0.02, 0.05, 0.1, 0.2");
+          values ( \
+            "0.0412, 0.0462, 0.0525, 0.0649, 0.1024, 0.1647, 0.2895", \
+            "0.0412, 0.0462, 0.0525, 0.0649, 0.1024, 0.1647, 0.2895", \
+            "0.0412, 0.0462, 0.0525, 0.0649, 0.1024, 0.1647, 0.2895", \
+            "0.0412, 0.0462, 0.0525, 0.0649, 0.1024, 0.1647, 0.2895", \
+            "0.0412, 0.0462, 0.0525, 0.0649, 0.1024, 0.1647, 0.2895", \
+            "0.0412, 0.0462, 0.0525, 0.0649, 0.1024, 0.1647, 0.2895" \
+          );
+        }
+        fall_transition (phy_drive) {
+          index_1 ("0.02, 0.05, 0.1, 0.2, 0.5, 1");
+          index_2 ("0.001, 0.005, 0.01, 0.02, 0.05, 0.1, 0.2");
+          values ( \
+            "0.0411, 0.0456, 0.0512, 0.0625, 0.0961, 0.1523, 0.2645", \
+            "0.0411, 0.0456, 0.0512, 0.0625, 0.0961, 0.1523, 0.2645", \
+            "0.0411, 0.0456, 0.0512, 0.0625, 0.0961, 0.1523, 0.2645", \
+            "0.0411, 0.0456, 0.0512, 0.0625, 0.0961, 0.1523, 0.2645", \
+            "0.0411, 0.0456, 0.0512, 0.0625, 0.0961, 0.1523, 0.2645", \
+            "0.0411, 0.0456, 0.0512, 0.0625, 0.0961, 0.1523, 0.2645" \
+          );
+        }
+      }
+    }
+
+    bus (rxv) {
+      bus_type : bus_4;
+      direction : output;
+      max_capacitance : 0.2;
+      related_power_pin : VDD;
+      related_ground_pin : VSS;
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise (phy_drive) {
+          index_1 ("0.02, 0.05, 0.1, 0.2, 0.5, 1");
+          index_2 ("0.001, 0.005, 0.01, 0.02, 0.05, 0.1, 0.2");
+          values ( \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29" \
+          );
+        }
+        cell_fall (phy_drive) {
+          index_1 ("0.02, 0.05, 0.1, 0.2, 0.5, 1");
+          index_2 ("0.001, 0.005, 0.01, 0.02, 0.05, 0.1, 0.2");
+          values ( \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29" \
+          );
+        }
+        rise_transition (phy_drive) {
+          index_1 ("0.02, 0.05, 0.1, 0.2, 0.5, 1");
+          index_2 ("0.001, 0.005, 0.01, 0.02, 0.05, 0.1, 0.2");
+          values ( \
+            "0.0412, 0.0462, 0.0525, 0.0649, 0.1024, 0.1647, 0.2895", \
+            "0.0412, 0.0462, 0.0525, 0.0649, 0.1024, 0.1647, 0.2895", \
+            "0.0412, 0.0462, 0.0525, 0.0649, 0.1024, 0.1647, 0.2895", \
+            "0.0412, 0.0462, 0.0525, 0.0649, 0.1024, 0.1647, 0.2895", \
+            "0.0412, 0.0462, 0.0525, 0.0649, 0.1024, 0.1647, 0.2895", \
+            "0.0412, 0.0462, 0.0525, 0.0649, 0.1024, 0.1647, 0.2895" \
+          );
+        }
+        fall_transition (phy_drive) {
+          index_1 ("0.02, 0.05, 0.1, 0.2, 0.5, 1");
+          index_2 ("0.001, 0.005, 0.01, 0.02, 0.05, 0.1, 0.2");
+          values ( \
+            "0.0411, 0.0456, 0.0512, 0.0625, 0.0961, 0.1523, 0.2645", \
+            "0.0411, 0.0456, 0.0512, 0.0625, 0.0961, 0.1523, 0.2645", \
+            "0.0411, 0.0456, 0.0512, 0.0625, 0.0961, 0.1523, 0.2645", \
+            "0.0411, 0.0456, 0.0512, 0.0625, 0.0961, 0.1523, 0.2645", \
+            "0.0411, 0.0456, 0.0512, 0.0625, 0.0961, 0.1523, 0.2645", \
+            "0.0411, 0.0456, 0.0512, 0.0625, 0.0961, 0.1523, 0.2645" \
+          );
+        }
+      }
+    }
+
+    bus (rxe) {
+      bus_type : bus_4;
+      direction : output;
+      max_capacitance : 0.2;
+      related_power_pin : VDD;
+      related_ground_pin : VSS;
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise (phy_drive) {
+          index_1 ("0.02, 0.05, 0.1, 0.2, 0.5, 1");
+          index_2 ("0.001, 0.005, 0.01, 0.02, 0.05, 0.1, 0.2");
+          values ( \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29" \
+          );
+        }
+        cell_fall (phy_drive) {
+          index_1 ("0.02, 0.05, 0.1, 0.2, 0.5, 1");
+          index_2 ("0.001, 0.005, 0.01, 0.02, 0.05, 0.1, 0.2");
+          values ( \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29", \
+            "5.29, 5.29, 5.29, 5.29, 5.29, 5.29, 5.29" \
+          );
+        }
+        rise_transition (phy_drive) {
+          index_1 ("0.02, 0.05, 0.1, 0.2, 0.5, 1");
+          index_2 ("0.001, 0.005, 0.01, 0.02, 0.05, 0.1, 0.2");
+          values ( \
+            "0.0412, 0.0462, 0.0525, 0.0649, 0.1024, 0.1647, 0.2895", \
+            "0.0412, 0.0462, 0.0525, 0.0649, 0.1024, 0.1647, 0.2895", \
+            "0.0412, 0.0462, 0.0525, 0.0649, 0.1024, 0.1647, 0.2895", \
+            "0.0412, 0.0462, 0.0525, 0.0649, 0.1024, 0.1647, 0.2895", \
+            "0.0412, 0.0462, 0.0525, 0.0649, 0.1024, 0.1647, 0.2895", \
+            "0.0412, 0.0462, 0.0525, 0.0649, 0.1024, 0.1647, 0.2895" \
+          );
+        }
+        fall_transition (phy_drive) {
+          index_1 ("0.02, 0.05, 0.1, 0.2, 0.5, 1");
+          index_2 ("0.001, 0.005, 0.01, 0.02, 0.05, 0.1, 0.2");
+          values ( \
+            "0.0411, 0.0456, 0.0512, 0.0625, 0.0961, 0.1523, 0.2645", \
+            "0.0411, 0.0456, 0.0512, 0.0625, 0.0961, 0.1523, 0.2645", \
+            "0.0411, 0.0456, 0.0512, 0.0625, 0.0961, 0.1523, 0.2645", \
+            "0.0411, 0.0456, 0.0512, 0.0625, 0.0961, 0.1523, 0.2645", \
+            "0.0411, 0.0456, 0.0512, 0.0625, 0.0961, 0.1523, 0.2645", \
+            "0.0411, 0.0456, 0.0512, 0.0625, 0.0961, 0.1523, 0.2645" \
+          );
+        }
+      }
+    }
+  }
+}
