@@ -99,7 +99,7 @@ lane_data           in    16     lane word
 lane_k              in    2      K flags, bit 1 for bits 15:8
 lane_valid          in    1      word valid
 lane_err            in    1      code error
-tl_value            in    32     timeline value, valid with tl_tick
+tl_value            in    32     value of the timeline's next tick, valid with tl_tick
 tl_tick             in    1      first cycle of a sample period
 cfg_enable          in    1      site enabled; 0 gates the Farrow and zeroes the outputs
 cfg_delay           in    9      integer delay D, sample periods
@@ -120,8 +120,10 @@ scan_in             in    2      chain inputs
 scan_out            out   2      chain outputs
 ==================  ====  =====  =========================================================
 
-``tl_value`` and ``tl_tick`` reach the partition's input register two cycles
-after the top's timeline register. ``cfg_delay`` and ``cfg_frac`` change
+``tl_tick`` reaches the partition's input register two cycles after the top's
+timeline register shows the tick, and ``tl_value`` comes with it holding the
+value of the next tick. The read for that next value is presented in the
+following cycle. ``cfg_delay`` and ``cfg_frac`` change
 together in one cycle.
 
 3. PHY ports

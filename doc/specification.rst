@@ -184,10 +184,14 @@ is abandoned, and the deframer unlocks, when any of the following occurs:
 - while locked, a timestamp that is not the previous frame's timestamp plus 32;
 - while locked, no start word in the cycle 128 cycles after the previous one.
 
-A frame whose CRC passes locks the deframer and becomes the reference for the
+While locked, the deframer looks for a start word only in that cycle and
+ignores the idle words between frames. A frame whose CRC passes locks the
+deframer and becomes the reference for the
 next timestamp. A frame whose CRC fails unlocks it. Every frame that started
 and did not pass its CRC, including an abandoned one, counts one CRC error.
-While its reset is asserted a partition ignores lane words.
+While its reset is asserted a partition ignores lane words. Its own reset
+synchronizer adds two cycles, so it takes lane words from the third cycle
+after its ``rst_n`` port rises.
 
 4. Jitter queue
 ===============
@@ -234,10 +238,11 @@ its slot, so the full depth of the queue is usable. The third can only meet
 a sample that is due within two cycles of its frame's CRC word. A sample is
 therefore never read before its frame's CRC has passed.
 
-An overrun is counted when a frame's header is accepted into a slot whose
-entry is good and whose last sample ({tag, slot, 5'b11111}) is not before the
-index of the most recent read, as a signed 32-bit difference. It means the
-frame arrived more than the queue's depth ahead of its use.
+An overrun is counted, at most once per frame, when a write of that frame
+replaces a sample of a good entry that has not been read yet, that is, whose
+index is after the index of the most recent read (as a signed 32-bit
+difference). It means that the frame arrived more than the queue's depth
+ahead of its use, and the replaced sample will be zeroed.
 
 4.3 Port schedule
 -----------------
@@ -259,7 +264,11 @@ output of timeline value *v* the read side uses *m* = *v* - *D* and a window
 of four samples per antenna, *W* = [*x*\ (*m*\ +1), *x*\ (*m*), *x*\ (*m*\ -1),
 *x*\ (*m*\ -2)]. The read side samples *D* and *F* together once per sample
 period, at the read for *v*, and carries *F* with the window to the
-interpolator.
+interpolator. At the top, a ``DELAY`` value that the register file holds in
+cycle *x* applies to every timeline value *v* with *t*\ (*v*) ≥ *x* + 4.
+A change of ``SITE_ENABLE`` applies from the fifth timeline value after the
+register file holds it; the words of the four values before may follow
+either setting.
 
 Each sample is read once and then moves along the window. With *m'* the
 previous period's value:
@@ -339,10 +348,16 @@ core reset both are 0. The cycle that follows the second rising edge of
 one. The tick of value *v* is written *t*\ (*v*).
 
 Software loads the timeline through ``TL_LOAD`` and ``TL_CTRL``. An armed
-load takes effect at the next tick whose value would be a multiple of 256:
-that tick shows ``TL_LOAD`` instead, and the timeline counts on from it. The
+load takes effect at the next tick whose value would be a multiple of 256
+and which comes at least four cycles after the load was armed: that tick
+shows ``TL_LOAD`` instead, and the timeline counts on from it. The
 phase is never changed by a load. The first load marks the timeline as
 loaded; until then the loop filter holds every delay.
+
+The partitions receive, with each tick, the value of the next tick, so a load
+reaches the read side in time and the bus words follow the loaded value from
+its tick on. The jump moves *m* by more than two, so the windows hold older
+samples for the next three periods (section 5.1).
 
 6.3 Sample bus and latency
 --------------------------

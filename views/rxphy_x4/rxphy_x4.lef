@@ -949,7 +949,7 @@ MACRO rxphy_x4
     ANTENNAGATEAREA 0.5 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
-        RECT 194.86 0 195.86 4 ;
+        RECT 194.86 0 195.86 1.5 ;
     END
   END rx_p[0]
   PIN rx_n[0]
@@ -959,7 +959,7 @@ MACRO rxphy_x4
     ANTENNAGATEAREA 0.5 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
-        RECT 204.46 0 205.46 4 ;
+        RECT 204.46 0 205.46 1.5 ;
     END
   END rx_n[0]
   PIN rx_p[1]
@@ -969,7 +969,7 @@ MACRO rxphy_x4
     ANTENNAGATEAREA 0.5 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
-        RECT 294.7 0 295.7 4 ;
+        RECT 294.7 0 295.7 1.5 ;
     END
   END rx_p[1]
   PIN rx_n[1]
@@ -979,7 +979,7 @@ MACRO rxphy_x4
     ANTENNAGATEAREA 0.5 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
-        RECT 304.3 0 305.3 4 ;
+        RECT 304.3 0 305.3 1.5 ;
     END
   END rx_n[1]
   PIN rx_p[2]
@@ -989,7 +989,7 @@ MACRO rxphy_x4
     ANTENNAGATEAREA 0.5 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
-        RECT 394.54 0 395.54 4 ;
+        RECT 394.54 0 395.54 1.5 ;
     END
   END rx_p[2]
   PIN rx_n[2]
@@ -999,7 +999,7 @@ MACRO rxphy_x4
     ANTENNAGATEAREA 0.5 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
-        RECT 404.14 0 405.14 4 ;
+        RECT 404.14 0 405.14 1.5 ;
     END
   END rx_n[2]
   PIN rx_p[3]
@@ -1009,7 +1009,7 @@ MACRO rxphy_x4
     ANTENNAGATEAREA 0.5 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
-        RECT 494.86 0 495.86 4 ;
+        RECT 494.86 0 495.86 1.5 ;
     END
   END rx_p[3]
   PIN rx_n[3]
@@ -1019,7 +1019,7 @@ MACRO rxphy_x4
     ANTENNAGATEAREA 0.5 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
-        RECT 504.46 0 505.46 4 ;
+        RECT 504.46 0 505.46 1.5 ;
     END
   END rx_n[3]
   PIN VDD
@@ -1053,7 +1053,7 @@ MACRO rxphy_x4
     LAYER Metal1 ;
       RECT 0 0 700 450 ;
     LAYER Metal2 ;
-      RECT 0 4.35 700 448.65 ;
+      RECT 0 1.85 700 448.65 ;
       RECT 0 448.65 205.44 450 ;
       RECT 206.4 448.65 208.32 450 ;
       RECT 209.28 448.65 211.2 450 ;
@@ -1156,17 +1156,17 @@ MACRO rxphy_x4
       RECT 488.64 448.65 490.56 450 ;
       RECT 491.52 448.65 493.44 450 ;
       RECT 494.4 448.65 700 450 ;
-      RECT 0 0 194.51 4.35 ;
-      RECT 196.21 0 204.11 4.35 ;
-      RECT 205.81 0 294.35 4.35 ;
-      RECT 296.05 0 303.95 4.35 ;
-      RECT 305.65 0 394.19 4.35 ;
-      RECT 395.89 0 403.79 4.35 ;
-      RECT 405.49 0 494.51 4.35 ;
-      RECT 496.21 0 504.11 4.35 ;
-      RECT 505.81 0 700 4.35 ;
+      RECT 0 0 194.51 1.85 ;
+      RECT 196.21 0 204.11 1.85 ;
+      RECT 205.81 0 294.35 1.85 ;
+      RECT 296.05 0 303.95 1.85 ;
+      RECT 305.65 0 394.19 1.85 ;
+      RECT 395.89 0 403.79 1.85 ;
+      RECT 405.49 0 494.51 1.85 ;
+      RECT 496.21 0 504.11 1.85 ;
+      RECT 505.81 0 700 1.85 ;
     LAYER Metal3 ;
-      RECT 0 4.35 700 448.65 ;
+      RECT 0 1.85 700 448.65 ;
       RECT 0 448.65 205.44 450 ;
       RECT 206.4 448.65 208.32 450 ;
       RECT 209.28 448.65 211.2 450 ;
@@ -1269,17 +1269,17 @@ MACRO rxphy_x4
       RECT 488.64 448.65 490.56 450 ;
       RECT 491.52 448.65 493.44 450 ;
       RECT 494.4 448.65 700 450 ;
-      RECT 0 0 194.51 4.35 ;
-      RECT 196.21 0 204.11 4.35 ;
-      RECT 205.81 0 294.35 4.35 ;
-      RECT 296.05 0 303.95 4.35 ;
-      RECT 305.65 0 394.19 4.35 ;
-      RECT 395.89 0 403.79 4.35 ;
-      RECT 405.49 0 494.51 4.35 ;
-      RECT 496.21 0 504.11 4.35 ;
-      RECT 505.81 0 700 4.35 ;
+      RECT 0 0 194.51 1.85 ;
+      RECT 196.21 0 204.11 1.85 ;
+      RECT 205.81 0 294.35 1.85 ;
+      RECT 296.05 0 303.95 1.85 ;
+      RECT 305.65 0 394.19 1.85 ;
+      RECT 395.89 0 403.79 1.85 ;
+      RECT 405.49 0 494.51 1.85 ;
+      RECT 496.21 0 504.11 1.85 ;
+      RECT 505.81 0 700 1.85 ;
     LAYER Metal4 ;
-      RECT 0 4.35 700 448.65 ;
+      RECT 0 1.85 700 448.65 ;
       RECT 0 448.65 205.44 450 ;
       RECT 206.4 448.65 208.32 450 ;
       RECT 209.28 448.65 211.2 450 ;
@@ -1382,15 +1382,15 @@ MACRO rxphy_x4
       RECT 488.64 448.65 490.56 450 ;
       RECT 491.52 448.65 493.44 450 ;
       RECT 494.4 448.65 700 450 ;
-      RECT 0 0 194.51 4.35 ;
-      RECT 196.21 0 204.11 4.35 ;
-      RECT 205.81 0 294.35 4.35 ;
-      RECT 296.05 0 303.95 4.35 ;
-      RECT 305.65 0 394.19 4.35 ;
-      RECT 395.89 0 403.79 4.35 ;
-      RECT 405.49 0 494.51 4.35 ;
-      RECT 496.21 0 504.11 4.35 ;
-      RECT 505.81 0 700 4.35 ;
+      RECT 0 0 194.51 1.85 ;
+      RECT 196.21 0 204.11 1.85 ;
+      RECT 205.81 0 294.35 1.85 ;
+      RECT 296.05 0 303.95 1.85 ;
+      RECT 305.65 0 394.19 1.85 ;
+      RECT 395.89 0 403.79 1.85 ;
+      RECT 405.49 0 494.51 1.85 ;
+      RECT 496.21 0 504.11 1.85 ;
+      RECT 505.81 0 700 1.85 ;
     LAYER Metal5 ;
       RECT 0 0 700 450 ;
     LAYER TopMetal1 ;

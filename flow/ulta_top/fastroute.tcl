@@ -1,0 +1,7 @@
+# ============================================================================
+# fastroute.tcl: global routing layers of ulta_top
+# ============================================================================
+
+# TopMetal2 carries only the grid and the VDDA straps.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.3

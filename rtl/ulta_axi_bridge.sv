@@ -1,0 +1,114 @@
+// ============================================================================
+// ulta_axi_bridge.sv: clk_core end of the AXI4-Lite crossing
+// ============================================================================
+
+module ulta_axi_bridge
+  import ulta_pkg::*;
+(
+  input  logic        clk_core,
+  input  logic        core_rst_n,
+  input  logic        axi_rst_n,
+
+  // Request from the slave, held while request is up
+  input  logic        request,
+  input  logic        request_write,
+  input  logic [11:2] request_address,
+  input  logic [31:0] request_wdata,
+  input  logic [3:0]  request_wstrb,
+
+  // Response to the slave, held while acknowledge is up
+  output logic        acknowledge,
+  output logic        response_error,
+  output logic [31:0] response_rdata,
+  output logic        core_ready,
+
+  // Register file
+  output logic        reg_write,
+  output logic        reg_read,
+  output logic [11:0] reg_addr,
+  output logic [31:0] reg_wdata,
+  output logic [3:0]  reg_wstrb,
+  input  logic        reg_done,
+  input  logic [31:0] reg_rdata,
+  input  logic        reg_error
+);
+
+  localparam logic [2:0] SETTLE_CYCLES = 3'd7;
+
+  logic       request_seen;
+  logic       axi_running;
+  logic [2:0] settle_count;
+  logic       busy;
+  logic       start;
+
+  // Synchronizers
+  // The request synchronizer resets to 1, so a request left up across a
+  // core reset is never taken for a new one.
+  ulta_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_request_sync (
+    .clk      (clk_core),
+    .rst_n    (core_rst_n),
+    .async_in (request),
+    .sync_out (request_seen)
+  );
+
+  ulta_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_axi_reset_sync (
+    .clk      (clk_core),
+    .rst_n    (core_rst_n),
+    .async_in (axi_rst_n),
+    .sync_out (axi_running)
+  );
+
+  // Register access
+  assign busy = reg_write | reg_read | reg_done | acknowledge;
+  assign start = core_ready & request_seen & ~busy;
+
+  // core_ready rises only after the request has been low for eight cycles.
+  // A core reset therefore holds it low for at least eleven cycles, which the
+  // slave samples at least twice before any transfer it starts can reach here.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_ready <= 1'b0;
+      settle_count <= '0;
+      reg_write <= 1'b0;
+      reg_read <= 1'b0;
+      acknowledge <= 1'b0;
+    end else if (!axi_running) begin
+      core_ready <= 1'b0;
+      settle_count <= '0;
+      reg_write <= 1'b0;
+      reg_read <= 1'b0;
+      acknowledge <= 1'b0;
+    end else begin
+      reg_write <= start & request_write;
+      reg_read <= start & ~request_write;
+
+      if (core_ready & reg_done) begin
+        acknowledge <= 1'b1;
+      end else if (!request_seen) begin
+        acknowledge <= 1'b0;
+      end
+
+      if (!core_ready) begin
+        if (request_seen) begin
+          settle_count <= '0;
+        end else if (settle_count == SETTLE_CYCLES) begin
+          core_ready <= 1'b1;
+        end else begin
+          settle_count <= settle_count + 3'd1;
+        end
+      end
+    end
+  end
+
+  // Held data passes straight through
+  assign reg_addr = {request_address, 2'b00};
+  assign reg_wdata = request_wdata;
+  assign reg_wstrb = request_wstrb;
+  assign response_rdata = reg_rdata;
+  assign response_error = reg_error;
+
+endmodule

@@ -1,0 +1,139 @@
+// ============================================================================
+// ulta_slot_table.sv: frame slot verdicts, write record and read rules
+// ============================================================================
+
+module ulta_slot_table
+  import ulta_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // Frame events
+  input  logic                   header_accept,
+  input  logic                   crc_pass,
+  input  logic                   crc_fail,
+  input  logic [31:0]            frame_timestamp,
+  input  logic [QUEUE_ABITS-1:5] lane_slot,
+  input  logic                   write_request,
+
+  // Write address of the next sample
+  output logic [QUEUE_ABITS-1:0] write_address,
+
+  // Read being presented
+  input  logic [31:0]            read_index,
+  input  logic                   buffer_valid,
+  input  logic [QUEUE_ABITS-1:0] buffer_address,
+  output logic                   read_good,
+
+  output logic                   sts_overrun
+);
+
+  localparam int SLOT_BITS  = QUEUE_ABITS - 5;
+  localparam int COUNT_BITS = 6;
+
+  logic [SLOTS-1:0]    entry_good;
+  logic [TAG_BITS-1:0] entry_tag [SLOTS];
+
+  logic                  record_open;
+  logic [SLOT_BITS-1:0]  record_slot;
+  logic [COUNT_BITS-1:0] record_count;
+
+  assign write_address = {record_slot, record_count[4:0]};
+
+  // ==========================================================================
+  // Entries and record
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_good <= '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        entry_tag[slot] <= '0;
+      end
+    end else begin
+      if (header_accept & record_open) begin
+        entry_good[record_slot] <= 1'b0;
+      end
+      if (crc_pass) begin
+        entry_good[record_slot] <= 1'b1;
+        entry_tag[record_slot]  <= frame_timestamp[31:9];
+      end
+      if (crc_fail) begin
+        entry_good[record_slot] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_open  <= 1'b0;
+      record_slot  <= '0;
+      record_count <= '0;
+    end else if (header_accept) begin
+      record_open  <= 1'b1;
+      record_slot  <= frame_timestamp[8:5];
+      record_count <= '0;
+    end else if (crc_pass | crc_fail) begin
+      record_open  <= 1'b0;
+    end else if (write_request) begin
+      record_count <= record_count + 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Read rules
+  // ==========================================================================
+
+  logic [SLOT_BITS-1:0] read_slot;
+  logic                 entry_match;
+  logic                 overwritten;
+  logic                 write_waiting;
+
+  assign read_slot     = read_index[8:5];
+  assign entry_match   = entry_good[read_slot] & (entry_tag[read_slot] == read_index[31:9]);
+  assign overwritten   = record_open & (record_slot == read_slot) & (record_count > {1'b0, read_index[4:0]});
+  assign write_waiting = buffer_valid & (buffer_address == read_index[8:0]);
+  assign read_good     = entry_match & ~overwritten & ~write_waiting;
+
+  // ==========================================================================
+  // Overrun
+  // ==========================================================================
+
+  // The entry is looked up a cycle early, from the lane word that carries
+  // the timestamp's low half, to keep the subtraction in a cycle of its own.
+  // Only a header or a CRC word changes the table, so the entry still holds
+  // when the header is accepted.
+  logic                 lookup_good;
+  logic [TAG_BITS-1:0]  lookup_tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_good <= 1'b0;
+      lookup_tag  <= '0;
+    end else begin
+      lookup_good <= entry_good[lane_slot];
+      lookup_tag  <= entry_tag[lane_slot];
+    end
+  end
+
+  // The entry of an abandoned record in the same slot is cleared first, so
+  // it never counts.
+  logic [SLOT_BITS-1:0] header_slot;
+  logic                 header_slot_live;
+  logic [31:0]          header_slot_last;
+  logic [31:0]          header_lead;
+
+  assign header_slot      = frame_timestamp[8:5];
+  assign header_slot_live = lookup_good & ~(record_open & (record_slot == header_slot));
+  assign header_slot_last = {lookup_tag, header_slot, 5'b11111};
+  assign header_lead      = header_slot_last - read_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sts_overrun <= 1'b0;
+    end else begin
+      sts_overrun <= header_accept & header_slot_live & ~header_lead[31];
+    end
+  end
+
+endmodule
