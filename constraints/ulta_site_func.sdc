@@ -24,11 +24,13 @@ set_max_fanout 8 [current_design]
 # Test pins
 # ----------------------------------------------------------------------------
 
-# Functional mode holds scan off. The flow reads this file without the
-# sign-off mode variable and leaves both pins free, so that shift paths get
-# hold repair as well.
+# Functional mode holds scan off. scan_mode is 0 in the flow too, because
+# its reset bypass is timed in shift at 40 ns. The flow reads this file
+# without the sign-off mode variable and leaves scan_en free, so that the
+# shift paths get hold repair as well.
+set_case_analysis 0 [get_ports scan_mode]
 if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

@@ -223,8 +223,8 @@ Offset   Name             Type  Reset       Description
 ------------
 
 Writing 1 to ``TL_CTRL.LOAD`` arms a load of ``TL_LOAD``. ``LOAD`` reads 1
-until the load takes effect, at the next tick whose value would be a multiple
-of 256. ``LOADED`` is set by the first load and cleared only by a core reset.
+until the load is scheduled, one period before the tick that shows the loaded
+value (design specification 6.2). ``LOADED`` is set by the first load and cleared only by a core reset.
 ``TL_NOW`` returns the timeline value in the cycle in which the read is
 performed in the core domain.
 

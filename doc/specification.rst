@@ -175,7 +175,9 @@ most significant bit first. Word 100 must equal the CRC register after word
 3.4 Framing and lock
 --------------------
 
-An unlocked deframer starts a frame at any start word. A locked deframer
+A start word needs ``lane_valid`` = 1 and ``lane_err`` = 0. An unlocked
+deframer starts a frame at any start word, also one that ends a frame in
+progress. A locked deframer
 expects the next start word exactly 128 cycles after the previous one. A frame
 is abandoned, and the deframer unlocks, when any of the following occurs:
 
@@ -214,10 +216,11 @@ A slot table in flip-flops holds, for each of the 16 slots, a good bit and a
 by one record: its slot, the number of its samples written so far (0 to 32)
 and whether it is still open.
 
-- When a frame's header is accepted, its record opens with a count of 0. If
-  the previous record is still open (its frame was abandoned), that record's
-  slot entry is cleared first.
-- Each sample written to the queue increments the count.
+- When a frame's header is accepted (its sequence word, word 3, arrives
+  after a valid timestamp), its record opens with a count of 0. If the
+  previous record is still open (its frame was abandoned), that record's slot
+  entry is cleared first.
+- Each sample handed to the queue's write buffer increments the count.
 - At the CRC word the record closes. A passing CRC sets the slot's entry to
   good with the frame's tag, and a failing CRC clears the entry.
 - An abandoned frame leaves its record open, so the old entry stays in use
@@ -227,7 +230,7 @@ and whether it is still open.
   else.
 
 A read of index *j* is good when all of the following hold, and is otherwise
-zeroed and counted as an underrun:
+zeroed and counted as an underrun (also while the site is disabled):
 
 - the entry of slot *j*\ [8:5] is good and its tag equals *j*\ [31:9];
 - no open record for slot *j*\ [8:5] has a count greater than *j*\ [4:0];
@@ -284,7 +287,8 @@ any other              *x*\ (*m*\ +1)                   1
 
 After a jump of the delay or the timeline by more than one sample, the
 window holds older samples for the next three periods. A zeroed read enters
-the window as zero. Each antenna's output carries a zero flag when any of its
+the window as zero. After reset the window holds zeros marked zeroed, so the
+first outputs carry the zero flag until three periods of reads have passed. Each antenna's output carries a zero flag when any of its
 four window samples was zeroed, or when the site is disabled.
 
 5.2 Farrow interpolator
@@ -349,7 +353,7 @@ one. The tick of value *v* is written *t*\ (*v*).
 
 Software loads the timeline through ``TL_LOAD`` and ``TL_CTRL``. An armed
 load takes effect at the next tick whose value would be a multiple of 256
-and which comes at least four cycles after the load was armed: that tick
+and which comes at least five cycles after the load was armed: that tick
 shows ``TL_LOAD`` instead, and the timeline counts on from it. The
 phase is never changed by a load. The first load marks the timeline as
 loaded; until then the loop filter holds every delay.

@@ -161,7 +161,7 @@ module ulta_correlator
       site_select[2]  <= site_select[1];
       first           <= {first[3:0], running & (pass_cycle == 9'd0)};
       last            <= {last[4:0], running & pass_end};
-      datapath_enable <= |active[3:0];
+      datapath_enable <= |active;
     end
   end
 

@@ -17,21 +17,22 @@ module ulta_divider
   localparam int WIDTH         = MAG_BITS + 1;
   localparam int QUOTIENT_BITS = 16;
 
+  localparam int COUNT_BITS    = 5;
+
   // The quotient is floor(numerator * 32768 / denominator), or 0 for a zero
   // denominator. It is exact only for numerator <= denominator, which the
-  // parabola through a maximum always gives, so 16 steps are enough.
-
-  localparam int COUNT_BITS = 5;
+  // parabola through a maximum always gives, so 16 steps are enough. The
+  // denominator must stay stable until done.
 
   logic [COUNT_BITS-1:0]  remaining;
   logic [WIDTH:0]         remainder;
-  logic [WIDTH-1:0]       divisor;
   logic                   zero_divisor;
   logic [WIDTH:0]         difference;
   logic                   fits;
 
-  assign difference = remainder - {1'b0, divisor};
-  assign fits       = !difference[WIDTH];
+  assign difference   = remainder - {1'b0, denominator};
+  assign fits         = !difference[WIDTH];
+  assign zero_divisor = (denominator == '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -49,8 +50,6 @@ module ulta_divider
   always_ff @(posedge clk) begin
     if (start) begin
       remainder    <= {1'b0, numerator};
-      divisor      <= denominator;
-      zero_divisor <= (denominator == '0);
       quotient     <= '0;
     end else if (remaining != '0) begin
       remainder    <= fits ? {difference[WIDTH-1:0], 1'b0} : {remainder[WIDTH-1:0], 1'b0};

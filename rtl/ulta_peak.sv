@@ -35,15 +35,14 @@ module ulta_peak
   localparam int WEAK_SCALE = 16 * LAGS;
 
   // Magnitude pipeline
-  logic [3:0]                     mag_valid;
-  logic [3:0]                     mag_first;
-  logic [3:0]                     mag_last;
+  logic [2:0]                     mag_valid;
+  logic [2:0]                     mag_first;
+  logic [2:0]                     mag_last;
   logic [ACC_BITS-1:0]            abs_re;
   logic [ACC_BITS-1:0]            abs_im;
   logic [ACC_BITS-1:0]            larger;
   logic [ACC_BITS-1:0]            smaller;
-  logic [ACC_BITS-1:0]            larger_delayed;
-  logic [ACC_BITS+1:0]            smaller_triple;
+  logic [ACC_BITS+2:0]            mag_sum;
   logic [MAG_BITS-1:0]            mag;
 
   // Running peak
@@ -58,9 +57,7 @@ module ulta_peak
   logic                           new_peak;
 
   // Finish
-  logic [2:0]                     finish;
-  logic [MAG_BITS-1:0]            rise_below;
-  logic [MAG_BITS-1:0]            rise_above;
+  logic [1:0]                     finish;
   logic [MAG_BITS:0]              denominator;
   logic signed [MAG_BITS:0]       numerator;
   logic                           numerator_negative;
@@ -68,6 +65,7 @@ module ulta_peak
   logic [LHS_BITS-1:0]            weak_lhs;
   logic [RHS_BITS-1:0]            weak_rhs;
   logic [3:0]                     weak_step;
+  logic [7:0]                     weak_shift;
   logic                           divider_done;
   logic [15:0]                    quotient;
   logic signed [OFFSET_BITS:0]    delta;
@@ -83,9 +81,9 @@ module ulta_peak
       mag_first <= '0;
       mag_last  <= '0;
     end else begin
-      mag_valid <= {mag_valid[2:0], item_valid};
-      mag_first <= {mag_first[2:0], item_valid & item_first};
-      mag_last  <= {mag_last[2:0], item_valid & item_last};
+      mag_valid <= {mag_valid[1:0], item_valid};
+      mag_first <= {mag_first[1:0], item_valid & item_first};
+      mag_last  <= {mag_last[1:0], item_valid & item_last};
     end
   end
 
@@ -99,13 +97,11 @@ module ulta_peak
     smaller <= (abs_re >= abs_im) ? abs_im : abs_re;
   end
 
-  always_ff @(posedge clk) begin
-    larger_delayed <= larger;
-    smaller_triple <= {2'b00, smaller} + {1'b0, smaller, 1'b0};
-  end
+  // floor((8 * larger + 3 * smaller) / 8) is larger + ((3 * smaller) >> 3)
+  assign mag_sum = {larger, 3'b000} + {2'b00, smaller, 1'b0} + {3'b000, smaller};
 
   always_ff @(posedge clk) begin
-    mag <= MAG_BITS'(larger_delayed) + MAG_BITS'(smaller_triple >> 3);
+    mag <= MAG_BITS'(mag_sum >> 3);
   end
 
   // ==========================================================================
@@ -124,14 +120,14 @@ module ulta_peak
   end
 
   always_ff @(posedge clk) begin
-    if (mag_valid[3] && mag_first[3]) begin
+    if (mag_valid[2] && mag_first[2]) begin
       lag           <= -6'sd15;
       peak_lag      <= -6'sd16;
       peak_mag      <= mag;
       previous      <= mag;
       above_pending <= 1'b1;
       sum           <= SUM_BITS'(mag);
-    end else if (mag_valid[3]) begin
+    end else if (mag_valid[2]) begin
       lag      <= lag + 6'sd1;
       previous <= mag;
       sum      <= sum + SUM_BITS'(mag);
@@ -155,25 +151,18 @@ module ulta_peak
     if (!rst_n) begin
       finish <= '0;
     end else begin
-      finish <= {finish[1:0], mag_valid[3] & mag_last[3]};
+      finish <= {finish[0], mag_valid[2] & mag_last[2]};
     end
   end
 
   // Neighbours of an edge peak are stale; the edge forces delta to zero
   always_ff @(posedge clk) begin
     if (finish[0]) begin
-      rise_below    <= peak_mag - below;
-      rise_above    <= peak_mag - above;
+      denominator   <= {peak_mag, 1'b0} - (MAG_BITS+1)'(below) - (MAG_BITS+1)'(above);
+      numerator     <= signed'((MAG_BITS+1)'(above)) - signed'((MAG_BITS+1)'(below));
       weak_lhs      <= LHS_BITS'(peak_mag) * LHS_BITS'(WEAK_SCALE);
       result_edge   <= (peak_lag == -LAG_MAX) || (peak_lag == LAG_MAX);
       result_zeroed <= capture_zeroed[0] | capture_zeroed[result_site];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (finish[1]) begin
-      denominator <= {1'b0, rise_below} + {1'b0, rise_above};
-      numerator   <= signed'({1'b0, rise_below}) - signed'({1'b0, rise_above});
     end
   end
 
@@ -183,14 +172,14 @@ module ulta_peak
   ulta_divider u_divider (
     .clk         (clk),
     .rst_n       (rst_n),
-    .start       (finish[2]),
+    .start       (finish[1]),
     .numerator   (numerator_abs),
     .denominator (denominator),
     .done        (divider_done),
     .quotient    (quotient)
   );
 
-  // THRESH times the sum, one bit of THRESH per cycle
+  // THRESH times the sum, one bit of THRESH per cycle from bit 7 down
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       weak_step <= '0;
@@ -203,9 +192,11 @@ module ulta_peak
 
   always_ff @(posedge clk) begin
     if (finish[0]) begin
-      weak_rhs <= '0;
+      weak_rhs   <= '0;
+      weak_shift <= thresh;
     end else if (weak_step != 4'd0) begin
-      weak_rhs <= (weak_rhs << 1) + (thresh[3'(weak_step - 4'd1)] ? RHS_BITS'(sum) : '0);
+      weak_rhs   <= (weak_rhs << 1) + (weak_shift[7] ? RHS_BITS'(sum) : '0);
+      weak_shift <= weak_shift << 1;
     end
   end
 

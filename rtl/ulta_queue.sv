@@ -56,12 +56,13 @@ module ulta_queue
     end
   end
 
+  // Every request is copied, so the read decision only steers buffer_valid
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_address <= '0;
       buffer_data0   <= '0;
       buffer_data1   <= '0;
-    end else if (write_hold) begin
+    end else if (write_request) begin
       buffer_address <= write_address;
       buffer_data0   <= write_data0;
       buffer_data1   <= write_data1;

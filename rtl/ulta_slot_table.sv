@@ -44,6 +44,12 @@ module ulta_slot_table
   // Entries and record
   // ==========================================================================
 
+  logic record_close;
+
+  assign record_close = crc_pass | crc_fail;
+
+  // A failed frame clears the good bit, so the tag is written at either
+  // verdict. This keeps the CRC compare off the wide tag enable.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_good <= '0;
@@ -54,12 +60,9 @@ module ulta_slot_table
       if (header_accept & record_open) begin
         entry_good[record_slot] <= 1'b0;
       end
-      if (crc_pass) begin
-        entry_good[record_slot] <= 1'b1;
+      if (record_close) begin
+        entry_good[record_slot] <= crc_pass;
         entry_tag[record_slot]  <= frame_timestamp[31:9];
-      end
-      if (crc_fail) begin
-        entry_good[record_slot] <= 1'b0;
       end
     end
   end
@@ -73,7 +76,7 @@ module ulta_slot_table
       record_open  <= 1'b1;
       record_slot  <= frame_timestamp[8:5];
       record_count <= '0;
-    end else if (crc_pass | crc_fail) begin
+    end else if (record_close) begin
       record_open  <= 1'b0;
     end else if (write_request) begin
       record_count <= record_count + 1'b1;

@@ -119,6 +119,7 @@ module ulta_top
   logic        tl_load_done;
   logic        tl_loaded;
   logic [31:0] tl_value;
+  logic [31:0] tl_next;
   logic        tl_tick;
 
   ulta_timeline u_timeline (
@@ -129,6 +130,7 @@ module ulta_top
     .load_done  (tl_load_done),
     .loaded     (tl_loaded),
     .tl_value   (tl_value),
+    .tl_next    (tl_next),
     .tl_tick    (tl_tick),
     .tl_phase   ()
   );
@@ -313,7 +315,7 @@ module ulta_top
     .lane_k          (lane_k[1:0]),
     .lane_valid      (lane_valid[0]),
     .lane_err        (lane_err[0]),
-    .tl_value        (tl_value),
+    .tl_value        (tl_next),
     .tl_tick         (tl_tick),
     .site_enable     (site_enable[0]),
     .site_delay      (site_delay[0]),
@@ -335,7 +337,7 @@ module ulta_top
     .lane_k          (lane_k[3:2]),
     .lane_valid      (lane_valid[1]),
     .lane_err        (lane_err[1]),
-    .tl_value        (tl_value),
+    .tl_value        (tl_next),
     .tl_tick         (tl_tick),
     .site_enable     (site_enable[1]),
     .site_delay      (site_delay[1]),
@@ -357,7 +359,7 @@ module ulta_top
     .lane_k          (lane_k[5:4]),
     .lane_valid      (lane_valid[2]),
     .lane_err        (lane_err[2]),
-    .tl_value        (tl_value),
+    .tl_value        (tl_next),
     .tl_tick         (tl_tick),
     .site_enable     (site_enable[2]),
     .site_delay      (site_delay[2]),
@@ -379,7 +381,7 @@ module ulta_top
     .lane_k          (lane_k[7:6]),
     .lane_valid      (lane_valid[3]),
     .lane_err        (lane_err[3]),
-    .tl_value        (tl_value),
+    .tl_value        (tl_next),
     .tl_tick         (tl_tick),
     .site_enable     (site_enable[3]),
     .site_delay      (site_delay[3]),

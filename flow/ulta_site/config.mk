@@ -75,6 +75,9 @@ export PLACE_DENSITY = 0.60
 # Wirelength-driven placement while the scan flops are in
 export GPL_TIMING_DRIVEN = 0
 
+# Chains are stitched once the flops have places
+export POST_GLOBAL_PLACE_TCL = $(SITE_FLOW)/scan_stitch.tcl
+
 export HOLD_SLACK_MARGIN  = 0.03
 export SETUP_SLACK_MARGIN = 0.0
 

@@ -108,6 +108,7 @@ module ulta_axi_tb;
   int          axi_phase;
   int          outcomes [2][3];
   int          short_errors;
+  int          longest_error;
   time         accept_time;
   time         reset_time;
 
@@ -962,6 +963,9 @@ module ulta_axi_tb;
     end
     if (response === SLVERR) begin
       short_errors++;
+      if (width > longest_error) begin
+        longest_error = width;
+      end
       read_expect(REG_PHY_CTRL, 32'h0);
       write_ok(REG_PHY_CTRL, value);
     end
@@ -982,17 +986,19 @@ module ulta_axi_tb;
         end
       end
     end
+    // A core reset of four clk_axi periods or more is always seen in time.
     for (int core = 0; core < 2; core++) begin
       for (int skew = 0; skew < 16000; skew += 1700) begin
-        access_after_reset(core[0], 70000 + skew, skew, 1'b1);
-        access_after_reset(core[0], 900 + skew / 4, skew, core == 0);
+        for (int width = 900; width < 90000; width += 3100) begin
+          access_after_reset(core[0], width, skew, core == 0 || width >= 4 * 2 * AXI_HALF);
+        end
       end
     end
     $display("AXI reset: %0d answered before it, %0d cut and performed, %0d cut with no effect",
              outcomes[0][0], outcomes[0][1], outcomes[0][2]);
     $display("core reset: %0d SLVERR, %0d OKAY accepted before it, %0d OKAY accepted after it",
              outcomes[1][0], outcomes[1][1], outcomes[1][2]);
-    $display("first write after a short core reset: %0d SLVERR", short_errors);
+    $display("first write after a core reset: %0d SLVERR, longest such reset %0d ps", short_errors, longest_error);
   endtask
 
   // ==========================================================================
@@ -1011,6 +1017,7 @@ module ulta_axi_tb;
     errors = 0;
     axi_resets = 0;
     short_errors = 0;
+    longest_error = 0;
     for (int core = 0; core < 2; core++) begin
       for (int kind = 0; kind < 3; kind++) begin
         outcomes[core][kind] = 0;
