@@ -190,7 +190,11 @@ The ready outputs then stay 0 until the core is out of reset and the crossing
 is idle.
 
 A transfer presented in the first cycle after either reset ends is accepted
-once the ready outputs rise and completes normally.
+once the ready outputs rise and completes normally. Each reset must stay
+asserted for at least 16 cycles of its own clock. A shorter ``rst_n`` pulse
+can end before the ``clk_axi`` side sees it; a transfer presented just after
+it may then be answered with SLVERR and have no effect, and a retry
+completes.
 
 5. Registers
 ============
@@ -222,7 +226,9 @@ Offset   Name             Type  Reset       Description
 5.2 Timeline
 ------------
 
-Writing 1 to ``TL_CTRL.LOAD`` arms a load of ``TL_LOAD``. ``LOAD`` reads 1
+Writing 1 to ``TL_CTRL.LOAD`` arms a load of ``TL_LOAD``, and writing 0 has
+no effect. The load takes the value that ``TL_LOAD`` holds when it is
+scheduled, so a write to ``TL_LOAD`` while armed changes the value loaded. ``LOAD`` reads 1
 until the load is scheduled, one period before the tick that shows the loaded
 value (design specification 6.2). ``LOADED`` is set by the first load and cleared only by a core reset.
 ``TL_NOW`` returns the timeline value in the cycle in which the read is
@@ -242,7 +248,7 @@ Bits     Field          Reset  Description
 27:24    CORR_SHIFT     0      right shift of 16-bit samples before 8-bit saturation
 =======  =============  =====  ==================================================
 
-``CORR_SHIFT`` values above 8 act as 8. Clearing ``ENABLE`` lets a running
+``CORR_SHIFT`` reads as written, and values above 8 act as 8. Clearing ``ENABLE`` lets a running
 correlation finish and apply its update, and starts no new capture.
 ``LOOP_STATUS`` bits 15:0 count updates and wrap; bit 16 is 1 from the start
 of a capture to its update.
@@ -265,7 +271,8 @@ Offset   Name         Type  Reset       Description
 +0x1C    PEAK         RO    00000000    bits 26:0 last update's peak magnitude
 =======  ===========  ====  ==========  ===================================================
 
-RC registers are read-only counters that any write clears. ``DELAY`` is
+RC registers are read-only counters that any write clears, whatever its byte
+strobes. ``DELAY`` is
 written by software and, for sites 1 to 3, by the loop. The partition takes
 it at its next read.
 

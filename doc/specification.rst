@@ -109,7 +109,7 @@ other domain's reset state passes through a two-flop synchronizer, assertion
 and release alike, and acts as a synchronous clear. A register write is a
 single ``clk_core`` cycle, so it takes effect whole or not at all. The
 outcome of a transfer that a reset cuts is given in the interface
-specification, section 4.4.
+specification, section 4.3.
 
 2.3 Modes
 ---------

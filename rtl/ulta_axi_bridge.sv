@@ -42,20 +42,14 @@ module ulta_axi_bridge
   logic       start;
 
   // Synchronizers
-  // The request synchronizer resets to 1, so a request left up across a
-  // core reset is never taken for a new one.
-  ulta_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_request_sync (
+  ulta_sync u_request_sync (
     .clk      (clk_core),
     .rst_n    (core_rst_n),
     .async_in (request),
     .sync_out (request_seen)
   );
 
-  ulta_sync #(
-    .RESET_VALUE (1'b0)
-  ) u_axi_reset_sync (
+  ulta_sync u_axi_reset_sync (
     .clk      (clk_core),
     .rst_n    (core_rst_n),
     .async_in (axi_rst_n),
@@ -66,9 +60,10 @@ module ulta_axi_bridge
   assign busy = reg_write | reg_read | reg_done | acknowledge;
   assign start = core_ready & request_seen & ~busy;
 
-  // core_ready rises only after the request has been low for eight cycles.
-  // A core reset therefore holds it low for at least eleven cycles, which the
-  // slave samples at least twice before any transfer it starts can reach here.
+  // core_ready rises only after the request has been seen low for eight
+  // cycles, so a request left up across a reset is never taken for a new one.
+  // A core reset also holds core_ready low for at least nine cycles, long
+  // enough for the slave to see it before a transfer it starts arrives here.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_ready <= 1'b0;

@@ -60,28 +60,22 @@ module ulta_axi_slave
   logic        read_response;
 
   // Core end status
-  // The acknowledge synchronizer resets to 1, so after a reset of this side
-  // only a real low acknowledge counts as idle.
-  ulta_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_acknowledge_sync (
+  ulta_sync u_acknowledge_sync (
     .clk      (clk_axi),
     .rst_n    (axi_rst_n),
     .async_in (acknowledge),
     .sync_out (acknowledge_seen)
   );
 
-  ulta_sync #(
-    .RESET_VALUE (1'b0)
-  ) u_core_ready_sync (
+  ulta_sync u_core_ready_sync (
     .clk      (clk_axi),
     .rst_n    (axi_rst_n),
     .async_in (core_ready),
     .sync_out (core_ready_seen)
   );
 
-  // Two samples of core_ready are needed to start, so that a flag sampled
-  // before the core end has seen a reset of this side is never taken.
+  // Two samples of core_ready are needed to start. After a short reset of
+  // this side the first sample can still predate the core end's clear.
   always_ff @(posedge clk_axi or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       core_ready_held <= 1'b0;

@@ -45,8 +45,8 @@ module ulta_read_side
   // Period plan
   // ==========================================================================
 
-  // The tick in tl_tick carries v - 1. The reads for v are planned here and
-  // the window for v - 1 is shifted in on the same edge.
+  // The tick in tl_tick carries v, the value of the next tick. The reads for
+  // v are planned here and the window for v - 1 is shifted in on the same edge.
   logic [3:1] tick_delay;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -68,7 +68,8 @@ module ulta_read_side
   logic        second_pending;
 
   // Carry select: the low nine bits are added exactly, and their carry or
-  // borrow picks the upper bits among three values ready in parallel.
+  // borrow picks the upper bits among three values ready in parallel. Only
+  // m + 1 can carry out.
   logic signed [10:0] current_low;
   logic signed [10:0] ahead_low;
   logic [31:9]        value_high_less;
@@ -76,17 +77,13 @@ module ulta_read_side
   logic [31:9]        current_high;
   logic [31:9]        ahead_high;
 
-  assign current_low     = 11'(tl_value[8:0]) + 11'd1 - 11'(delay);
-  assign ahead_low       = 11'(tl_value[8:0]) + 11'd2 - 11'(delay);
+  assign current_low     = 11'(tl_value[8:0]) - 11'(delay);
+  assign ahead_low       = 11'(tl_value[8:0]) + 11'd1 - 11'(delay);
   assign value_high_less = tl_value[31:9] - 1'b1;
   assign value_high_more = tl_value[31:9] + 1'b1;
+  assign current_high    = current_low[10] ? value_high_less : tl_value[31:9];
 
   always_comb begin
-    case (current_low[10:9])
-      2'b11:   current_high = value_high_less;
-      2'b01:   current_high = value_high_more;
-      default: current_high = tl_value[31:9];
-    endcase
     case (ahead_low[10:9])
       2'b11:   ahead_high = value_high_less;
       2'b01:   ahead_high = value_high_more;
@@ -115,14 +112,15 @@ module ulta_read_side
 
   // Against the previous period, with m' + 1 in last_ahead: m - m' = 2 reads
   // x(m) too, m - m' = 0 reads nothing, anything else reads x(m + 1) alone.
-  // tl_value - D - last_ahead is tl_value + ~D + ~last_ahead + 2.
+  // m - m' is tl_value - D - last_ahead + 1, and tl_value - D - last_ahead is
+  // tl_value + ~D + ~last_ahead + 2.
   logic [31:0] delay_inverse;
   logic [31:0] ahead_inverse;
 
   assign delay_inverse = ~32'(delay);
   assign ahead_inverse = ~last_ahead;
-  assign slip_forward  = plan_valid & sum_equals(tl_value, delay_inverse, ahead_inverse, 32'hFFFF_FFFE);
-  assign slip_back     = plan_valid & sum_equals(tl_value, delay_inverse, ahead_inverse, 32'hFFFF_FFFC);
+  assign slip_forward  = plan_valid & sum_equals(tl_value, delay_inverse, ahead_inverse, 32'hFFFF_FFFF);
+  assign slip_back     = plan_valid & sum_equals(tl_value, delay_inverse, ahead_inverse, 32'hFFFF_FFFD);
   assign first_index  = slip_forward ? current_index : ahead_index;
   assign first_read   = tl_tick & ~slip_back;
 
@@ -146,7 +144,7 @@ module ulta_read_side
       if (tl_tick) begin
         last_ahead <= ahead_index;
         plan_valid <= 1'b1;
-        plan_frame <= (tl_value[4:0] == 5'h1F);
+        plan_frame <= (tl_value[4:0] == 5'h00);
         plan_mu    <= frac[FRAC_BITS-1:FRAC_BITS-MU_BITS];
         if (slip_forward) begin
           plan_shift <= 2'd2;

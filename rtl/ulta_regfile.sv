@@ -68,6 +68,7 @@ module ulta_regfile
 
   // Decode
   logic [31:0] write_mask;
+  logic [11:0] word_address;
   logic        site_space;
   logic [1:0]  site_index;
   logic [4:0]  site_offset;
@@ -87,6 +88,7 @@ module ulta_regfile
 
   assign write_mask = {{8{reg_wstrb[3]}}, {8{reg_wstrb[2]}}, {8{reg_wstrb[1]}}, {8{reg_wstrb[0]}}};
 
+  assign word_address = {reg_addr[11:2], 2'b00};
   assign site_space = reg_addr[11:7] == REG_SITE_BASE[11:7];
   assign site_index = reg_addr[6:5];
   assign site_offset = {reg_addr[4:2], 2'b00};
@@ -97,11 +99,11 @@ module ulta_regfile
   end
 
   // Write strobes
-  assign write_site_enable = reg_write & (reg_addr[11:2] == REG_SITE_ENABLE[11:2]);
-  assign write_phy_ctrl = reg_write & (reg_addr[11:2] == REG_PHY_CTRL[11:2]);
-  assign write_tl_load = reg_write & (reg_addr[11:2] == REG_TL_LOAD[11:2]);
-  assign write_tl_ctrl = reg_write & (reg_addr[11:2] == REG_TL_CTRL[11:2]);
-  assign write_loop_ctrl = reg_write & (reg_addr[11:2] == REG_LOOP_CTRL[11:2]);
+  assign write_site_enable = reg_write & (word_address == REG_SITE_ENABLE);
+  assign write_phy_ctrl = reg_write & (word_address == REG_PHY_CTRL);
+  assign write_tl_load = reg_write & (word_address == REG_TL_LOAD);
+  assign write_tl_ctrl = reg_write & (word_address == REG_TL_CTRL);
+  assign write_loop_ctrl = reg_write & (word_address == REG_LOOP_CTRL);
   assign write_delay = {4{reg_write & (site_offset == SITE_DELAY)}} & site_select;
   assign write_limits = {4{reg_write & (site_offset == SITE_LIMITS)}} & site_select;
   assign write_crc_errors = {4{reg_write & (site_offset == SITE_CRC_ERRORS)}} & site_select;
@@ -279,7 +281,7 @@ module ulta_regfile
         end
       endcase
     end else begin
-      case ({reg_addr[11:2], 2'b00})
+      case (word_address)
         REG_ID: begin
           read_value = ID_VALUE;
         end

@@ -160,7 +160,6 @@ module ulta_site
     .crc_pass        (crc_pass),
     .crc_fail        (crc_fail),
     .frame_timestamp (frame_timestamp),
-    .lane_slot       (lane_data_q[QUEUE_ABITS-1:5]),
     .write_request   (write_request),
     .write_address   (write_address),
     .read_index      (read_index),

@@ -13,7 +13,6 @@ module ulta_slot_table
   input  logic                   crc_pass,
   input  logic                   crc_fail,
   input  logic [31:0]            frame_timestamp,
-  input  logic [QUEUE_ABITS-1:5] lane_slot,
   input  logic                   write_request,
 
   // Write address of the next sample
@@ -102,40 +101,46 @@ module ulta_slot_table
   // Overrun
   // ==========================================================================
 
-  // The entry is looked up a cycle early, from the lane word that carries
-  // the timestamp's low half, to keep the subtraction in a cycle of its own.
-  // Only a header or a CRC word changes the table, so the entry still holds
-  // when the header is accepted.
-  logic                 lookup_good;
-  logic [TAG_BITS-1:0]  lookup_tag;
+  // The record's entry is looked up a cycle early. It holds from the cycle
+  // after the header to the CRC word, and the first sample comes three
+  // cycles after the header.
+  logic                lookup_good;
+  logic [TAG_BITS-1:0] lookup_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lookup_good <= 1'b0;
       lookup_tag  <= '0;
     end else begin
-      lookup_good <= entry_good[lane_slot];
-      lookup_tag  <= entry_tag[lane_slot];
+      lookup_good <= entry_good[record_slot];
+      lookup_tag  <= entry_tag[record_slot];
     end
   end
 
-  // The entry of an abandoned record in the same slot is cleared first, so
-  // it never counts.
-  logic [SLOT_BITS-1:0] header_slot;
-  logic                 header_slot_live;
-  logic [31:0]          header_slot_last;
-  logic [31:0]          header_lead;
+  // The sample being replaced is still unread when its index is after the
+  // read presented last
+  logic [31:0] replaced_index;
+  logic [31:0] replaced_lead;
+  logic        replaced_unread;
+  logic        overrun;
+  logic        frame_overrun;
 
-  assign header_slot      = frame_timestamp[8:5];
-  assign header_slot_live = lookup_good & ~(record_open & (record_slot == header_slot));
-  assign header_slot_last = {lookup_tag, header_slot, 5'b11111};
-  assign header_lead      = header_slot_last - read_index;
+  assign replaced_index  = {lookup_tag, write_address};
+  assign replaced_lead   = replaced_index - read_index;
+  assign replaced_unread = ~replaced_lead[31] & (replaced_index != read_index);
+  assign overrun         = write_request & lookup_good & replaced_unread & ~frame_overrun;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sts_overrun <= 1'b0;
+      frame_overrun <= 1'b0;
+      sts_overrun   <= 1'b0;
     end else begin
-      sts_overrun <= header_accept & header_slot_live & ~header_lead[31];
+      sts_overrun <= overrun;
+      if (header_accept) begin
+        frame_overrun <= 1'b0;
+      end else if (overrun) begin
+        frame_overrun <= 1'b1;
+      end
     end
   end
 

@@ -37,7 +37,7 @@ set order {}
 foreach flop [lsort -integer -index 1 $flops] {
   lappend order $flop
 }
-set order [lsort -integer -stable -index 0 $order]
+set order [lsort -integer -index 0 $order]
 set names {}
 foreach flop $order {
   lappend names [lindex $flop 2]

@@ -11,7 +11,7 @@ module ulta_corr_engine_tb;
   localparam int GUARD       = 64;
   localparam int TICK0       = 10;
   localparam int BUS_DELAY   = 13;
-  localparam int ENABLE_AT   = 301;
+  localparam int ENABLE_AT   = 807;
   localparam int UPDATES     = 7;
   localparam logic [31:0] V0 = 32'hFFFF_FD37;
 
@@ -100,6 +100,7 @@ module ulta_corr_engine_tb;
   longint       delay_start [1:3];
   longint       delay [1:3];
   bit           site3_unrelated;
+  bit           site1_silent;
   bit           site2_zero;
 
   // Capture bookkeeping
@@ -115,6 +116,7 @@ module ulta_corr_engine_tb;
   int           captured_thresh;
   int           captured_shift;
   longint       disable_cycle;
+  longint       reenable_cycle;
 
   // Cases that the run must reach
   int           coverage_edge_low;
@@ -157,6 +159,9 @@ module ulta_corr_engine_tb;
     bit     unrelated;
     if (site == 0) begin
       return {16'(source(index, 1'b0, 1'b1)), 16'(source(index, 1'b0, 1'b0))};
+    end
+    if (site == 1 && site1_silent) begin
+      return '0;
     end
     shift     = early_by[site] - (delay[site] - delay_start[site]);
     unrelated = (site == 3) && site3_unrelated;
@@ -367,7 +372,8 @@ module ulta_corr_engine_tb;
       bus_ant   <= 1'b1;
     end
 
-    loop_enable <= (cycle >= ENABLE_AT) && (cycle < disable_cycle);
+    // The first enable comes 7 cycles ahead of a start tick, which is too late for it
+    loop_enable <= (cycle >= ENABLE_AT) && (cycle < disable_cycle) || (cycle >= reenable_cycle);
 
     // A DELAY write seen from the cycle before the update: the write must win
     if (cycle == race_cycle) begin
@@ -409,6 +415,10 @@ module ulta_corr_engine_tb;
       end
       6: begin
         disable_cycle = last_update + 2000;
+        site1_silent  = 1'b1;
+      end
+      7: begin
+        reenable_cycle = tick_of(next_capture(last_update + 3000)) - 8;
       end
       default: begin
       end
@@ -478,7 +488,7 @@ module ulta_corr_engine_tb;
       if (!loop_busy) begin
         busy_rise = -1;
       end
-      if (loop_busy && (cycle < ENABLE_AT + 8 || updates == UPDATES)) begin
+      if (loop_busy && (cycle < ENABLE_AT + 8 || updates == UPDATES && cycle != reenable_cycle + 9 && busy_rise == cycle)) begin
         $display("ERROR cycle %0d: busy without a capture due", cycle);
         errors++;
       end
@@ -495,7 +505,11 @@ module ulta_corr_engine_tb;
       end
     end
 
-    if (updates == UPDATES && cycle > last_update + INTERVAL + 1000 || cycle > ENABLE_AT + (UPDATES + 2) * INTERVAL) begin
+    if (updates == UPDATES && cycle > reenable_cycle + 20 || cycle > ENABLE_AT + (UPDATES + 2) * INTERVAL) begin
+      if (busy_rise != reenable_cycle + 9) begin
+        $display("ERROR capture after the second enable began in cycle %0d, expected %0d", busy_rise - 1, reenable_cycle + 8);
+        errors++;
+      end
       if (updates != UPDATES) begin
         $display("ERROR %0d updates, expected %0d", updates, UPDATES);
         errors++;
@@ -530,6 +544,8 @@ module ulta_corr_engine_tb;
     latency          = 0;
     race_cycle       = -1;
     disable_cycle    = 64'h7FFF_FFFF_FFFF;
+    reenable_cycle   = 64'h7FFF_FFFF_FFFF;
+    site1_silent     = 1'b0;
     site2_zero       = 1'b0;
     site3_unrelated  = 1'b0;
     measured_interval = 0;

@@ -299,26 +299,35 @@ module ulta_site_smoke_tb;
     end
   endtask
 
-  // Overrun: a header into a good slot whose last sample is not yet read
+  // Overrun: the first write of a frame that replaces a good sample after
+  // the read presented last. Sample n is handed over in pin cycle plus 9 + 3n.
   task automatic plan_overruns();
-    int header_cycle;
+    int written;
+    int write_cycle;
     int recent;
+    int replaced;
     for (int slot = 16; slot < INDICES / 32; slot++) begin
       if (frame_sent[slot] && frame_sent[slot - 16] && frame_kind[slot - 16] == GOOD) begin
-        header_cycle = frame_start[slot] + 6;
-        recent = 0;
-        for (int c = 0; c <= header_cycle; c++) begin
-          if (read_here[c]) recent = read_at[c];
-        end
-        if (frame_start[slot - 16] + 104 <= header_cycle && 32 * (slot - 16) + 31 >= recent) begin
-          expect_overrun[header_cycle + 1] = 1'b1;
+        written = (frame_kind[slot] == CUT_PAYLOAD) ? 15 : 32;
+        for (int n = 0; n < written; n++) begin
+          write_cycle = frame_start[slot] + 9 + 3 * n;
+          replaced    = 32 * (slot - 16) + n;
+          recent      = 0;
+          for (int c = 0; c <= write_cycle; c++) begin
+            if (read_here[c]) recent = read_at[c];
+          end
+          if (frame_start[slot - 16] + 104 <= write_cycle && replaced > recent) begin
+            expect_overrun[write_cycle + 1] = 1'b1;
+            break;
+          end
         end
       end
     end
   endtask
 
   // ==========================================================================
-  // Drive: port values of cycle c reach the input register in c + 1
+  // Drive: port values of cycle c reach the input register in c + 1, and
+  // tl_value carries the value of the next tick
   // ==========================================================================
 
   always @(posedge clk) begin
@@ -331,7 +340,7 @@ module ulta_site_smoke_tb;
         lane_valid <= 1'b1;
       end
       tl_tick    <= (cycle >= TICK_BASE + 1) && ((cycle - TICK_BASE - 1) % 4 == 0);
-      tl_value   <= 32'((cycle - TICK_BASE - 1) / 4);
+      tl_value   <= 32'((cycle - TICK_BASE - 1) / 4 + 1);
       cfg_delay  <= 9'(delay_at[cycle]);
       cfg_frac   <= 16'(frac_at[cycle]);
     end
@@ -463,7 +472,9 @@ module ulta_site_smoke_tb;
       $display("phase 1: %0d CRC errors, expected 3", crc_errors_seen);
     end
 
-    // Phase 2: D = 510, frames overwrite slots still being read
+    // Phase 2: D = 510, frames overwrite slots still being read. The last
+    // four start a cycle later each, so the first unread sample they replace
+    // meets the reads in all four phases.
     words_checked   = 0;
     zero_words      = 0;
     underruns_seen  = 0;
@@ -475,7 +486,7 @@ module ulta_site_smoke_tb;
       frac_at[c]  = 0;
     end
     for (int slot = 1; slot <= 20; slot++) begin
-      put_frame(slot, GOOD, tick_of(32 * slot) + 4);
+      put_frame(slot, GOOD, tick_of(32 * slot) + 4 + ((slot > 16) ? slot - 16 : 0));
     end
     plan_reads(CYCLES / 4 - 8);
     plan_overruns();
