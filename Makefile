@@ -77,7 +77,8 @@ $(SITE_RESULTS)/3_place.odb: $(SITE_BUILD)/place.sha256 | $(SITE_RESULTS)/2_floo
 	$(SITE_ORFS) clean_place
 	$(SITE_ORFS) do-place
 
-# Placed timing at the slow corner, SRAM read paths apart
+# Placed timing at the slow corner alone, SRAM paths apart
 site-place-report: $(SITE_RESULTS)/3_place.odb
-	$(SITE_ORFS) ULTA_SITE_REPORT=$(CURDIR)/$(SITE_BUILD)/place_report.txt \
+	$(SITE_ORFS) CORNERS=slow ULTA_SITE_REPORT=$(CURDIR)/$(SITE_BUILD)/place_report.txt \
 	  RUN_SCRIPT=$(CURDIR)/flow/ulta_site/report_place.tcl run
+	cat $(SITE_BUILD)/place_report.txt

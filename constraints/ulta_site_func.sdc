@@ -4,6 +4,9 @@
 
 source /opt/signoff/sdc.tcl
 
+# Sign-off sessions name their mode; the flow reads this file without one
+set signoff_session [expr {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]}]
+
 # ----------------------------------------------------------------------------
 # clk_core
 # ----------------------------------------------------------------------------
@@ -25,11 +28,10 @@ set_max_fanout 8 [current_design]
 # ----------------------------------------------------------------------------
 
 # Functional mode holds scan off. scan_mode is 0 in the flow too, because
-# its reset bypass is timed in shift at 40 ns. The flow reads this file
-# without the sign-off mode variable and leaves scan_en free, so that the
-# shift paths get hold repair as well.
+# its reset bypass is timed in shift at 40 ns. The flow leaves scan_en free,
+# so that the shift paths get hold repair as well.
 set_case_analysis 0 [get_ports scan_mode]
-if {[info exists ::env(SIGNOFF_MODE)]} {
+if {$signoff_session} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -61,3 +63,14 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 # Samples and status
 set_output_delay {*}$outside -max 4.0 [get_ports {smp_* sts_*}]
 set_output_delay {*}$outside -min 0.0 [get_ports {smp_* sts_*}]
+
+# ----------------------------------------------------------------------------
+# Flow only
+# ----------------------------------------------------------------------------
+
+# The free scan_en reaches every scan flip-flop's SCE. Its setup belongs to
+# shift mode, whose own constraints time it at 40 ns, so the flow repairs
+# only its hold here.
+if {!$signoff_session} {
+  set_false_path -setup -from [get_ports scan_en]
+}

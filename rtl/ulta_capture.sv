@@ -201,11 +201,15 @@ module ulta_capture
   end
 
   for (genvar site = 0; site < SITES; site++) begin : g_sram
+    logic [7:0] address;
+
+    assign address = (site == 0) ? sram_address_ref : sram_address_site;
+
     ulta_sram_256x32 u_sram (
       .clk        (clk),
       .enable     (sram_enable[site]),
       .write      (sram_write),
-      .address    ((site == 0) ? sram_address_ref : sram_address_site),
+      .address    (address),
       .write_data (capture_word[32*site +: 32]),
       .read_data  (read_data[32*site +: 32])
     );

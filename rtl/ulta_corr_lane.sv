@@ -6,6 +6,7 @@ module ulta_corr_lane
   import ulta_pkg::*;
 (
   input  logic                        clk,
+  input  logic                        rst_n,
 
   // Site-k word, shared by every lane
   input  logic signed [CORR_BITS-1:0] site_re,
@@ -31,10 +32,16 @@ module ulta_corr_lane
   logic signed [ACC_BITS-1:0]     acc_re_base;
   logic signed [ACC_BITS-1:0]     acc_im_base;
 
-  // Site-0 register of this lane
-  always_ff @(posedge clk) begin
-    ref_re <= ref_re_in;
-    ref_im <= ref_im_in;
+  // The first pass after reset multiplies these by zero before they fill; the
+  // reset keeps that product known in simulation.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_re <= '0;
+      ref_im <= '0;
+    end else begin
+      ref_re <= ref_re_in;
+      ref_im <= ref_im_in;
+    end
   end
 
   // Products of x_k and conj(x_0)

@@ -212,6 +212,7 @@ module ulta_correlator
   for (genvar lane = 0; lane < CORR_LANES; lane++) begin : g_lane
     ulta_corr_lane u_lane (
       .clk       (datapath_clk),
+      .rst_n     (rst_n),
       .site_re   (site_re),
       .site_im   (site_im),
       .ref_re_in (ref_re[lane]),
@@ -236,8 +237,10 @@ module ulta_correlator
   );
 
   always_ff @(posedge result_clk) begin
-    result_re <= acc_re;
-    result_im <= acc_im;
+    for (int lane = 0; lane < CORR_LANES; lane++) begin
+      result_re[lane] <= acc_re[lane];
+      result_im[lane] <= acc_im[lane];
+    end
   end
 
   // Lag and site of the pass held in the result registers

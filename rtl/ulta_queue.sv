@@ -69,13 +69,16 @@ module ulta_queue
     end
   end
 
-  // The queue is sized so that a sample never completes while another one
-  // still waits: three cycles apart against two read cycles in a row.
+  // A sample never completes while another one still waits, as samples
+  // come three cycles apart and reads take at most two cycles in a row. The
+  // check is kept out of synthesis, which would leave a $check cell.
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(write_request && buffer_valid));
     end
   end
+`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -337,7 +337,7 @@ module ulta_corr_engine_tb;
   // Cycle loop
   // ==========================================================================
 
-  // Inputs for the cycle numbered cycle, sampled at its closing at_edge
+  // Inputs for the cycle numbered cycle, sampled at its closing edge
   task automatic drive_inputs();
     longint since_tick;
     int     index;
@@ -477,8 +477,12 @@ module ulta_corr_engine_tb;
 
   always @(posedge clk) begin
 
-    // Monitors on the cycle that ends at this at_edge
+    // Monitors on the cycle that ends at this edge
     if (rst_n) begin
+      if ((^{loop_update, loop_busy}) === 1'bx) begin
+        $display("ERROR cycle %0d: control output unknown", cycle);
+        errors++;
+      end
       if (loop_busy && busy_rise < 0) begin
         busy_rise = cycle;
         captured_gain   = loop_gain;

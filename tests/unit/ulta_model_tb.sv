@@ -27,6 +27,13 @@ module ulta_model_tb;
     ulta_deframer_model deframer;
     ulta_queue_model    queue;
     ulta_peak_model     peak;
+    ulta_window_model   window;
+    deframer_event_t    result;
+    int                 headers;
+    int                 abandons;
+    int                 passes;
+    logic [15:0]        outputs [4];
+    bit                 flags [4];
     queue_word_t        word0;
     queue_word_t        word1;
     longint             real_sum [33];
@@ -148,6 +155,86 @@ module ulta_model_tb;
     end
     expect_equal("crc error counted", deframer.crc_errors, 1);
     expect_equal("unlocked after crc error", deframer.locked, 0);
+
+    // Overrun: once per frame, at the first write over an unread sample
+    build_frame(32'h0000_0140, 16'h0002, groups, words);
+    queue = new();
+    queue.header(32'h0000_0140);
+    for (int n = 0; n < 32; n++)
+      queue.write(32'h0000_0140 + n, groups[n]);
+    queue.close(1, 32'h0000_0140);
+    pass = queue.read(32'h0000_0145, word0, word1);
+    queue.header(32'h0000_0340);
+    for (int n = 0; n < 6; n++)
+      queue.write(32'h0000_0340 + n, groups[n]);
+    expect_equal("no overrun over read samples", queue.overruns, 0);
+    for (int n = 6; n < 9; n++)
+      queue.write(32'h0000_0340 + n, groups[n]);
+    expect_equal("one overrun per frame", queue.overruns, 1);
+    expect_equal("overwritten sample not readable", queue.readable(32'h0000_0147), 0);
+    expect_equal("sample not yet overwritten readable", queue.readable(32'h0000_0149), 1);
+    queue.close(1, 32'h0000_0340);
+    expect_equal("old frame gone after the new one passes", queue.readable(32'h0000_0149), 0);
+
+    // Header accepted at the sequence word only
+    deframer = new();
+    headers  = 0;
+    abandons = 0;
+    words[3].k = 2'b01;
+    foreach (words[w]) begin
+      result = deframer.step(words[w]);
+      headers  += int'(result == DF_HEADER);
+      abandons += int'(result == DF_ABANDON);
+    end
+    expect_equal("no header before a good sequence word", headers, 0);
+    expect_equal("frame abandoned at the sequence word", abandons, 1);
+
+    // Start words: valid and error-free only; unlocked, one ends a frame in progress
+    build_frame(32'h0000_0160, 16'h0003, groups, words);
+    deframer = new();
+    headers  = 0;
+    abandons = 0;
+    passes   = 0;
+    begin
+      lane_word_t bad_start;
+      bad_start = start_word();
+      bad_start.err = 1'b1;
+      void'(deframer.step(bad_start));
+      bad_start = start_word();
+      bad_start.valid = 1'b0;
+      void'(deframer.step(bad_start));
+    end
+    expect_equal("start word with error or without valid ignored", deframer.in_frame, 0);
+    for (int w = 0; w < 40; w++)
+      void'(deframer.step(words[w]));
+    foreach (words[w]) begin
+      result = deframer.step(words[w]);
+      headers  += int'(result == DF_HEADER);
+      abandons += int'(result == DF_ABANDON);
+      passes   += int'(result == DF_CRC_PASS);
+    end
+    expect_equal("start word ends the unlocked frame", abandons, 1);
+    expect_equal("new frame passes after the restart", passes, 1);
+    expect_equal("crc errors after the restart", deframer.crc_errors, 1);
+
+    // Locked: a start word among the idle words is ignored
+    build_frame(32'h0000_0180, 16'h0004, groups, words);
+    words[110] = start_word();
+    foreach (words[w])
+      void'(deframer.step(words[w]));
+    expect_equal("idle start word ignored while locked", deframer.in_frame, 0);
+    expect_equal("still locked", deframer.locked, 1);
+
+    // Window after reset: zeros marked zeroed until four reads have entered
+    window = new();
+    for (int r = 0; r < 4; r++) begin
+      window.outputs(16'h0000, 1'b1, outputs, flags);
+      expect_equal($sformatf("window zero flag after %0d reads", r), flags[0], 1);
+      window.push(24'h001002, 24'h003004, 1'b1);
+    end
+    window.outputs(16'h0000, 1'b1, outputs, flags);
+    expect_equal("window zero flag after 4 reads", flags[0], 0);
+    expect_equal("window output after 4 reads", outputs[0], 16'd8);
 
     if (failures == 0)
       $display("MODEL PASS");
