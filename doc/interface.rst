@@ -167,8 +167,9 @@ the core logic. Where both meet, the outcome is as follows.
 
 - A write to a counter in the cycle in which it would count clears it, and the
   count is lost.
-- A write to a site's ``DELAY`` in the cycle of a loop update sets the written
-  value, and that site's loop step is dropped.
+- A write to a site's ``DELAY`` in the cycle of a loop update, or in the three
+  cycles before it, sets the written value, and that site's loop step is
+  dropped.
 - A read of a register in the cycle in which the logic updates it returns the
   value from before the update.
 - A write of ``TL_CTRL.LOAD`` while a load is armed rearms it with the current
@@ -276,8 +277,9 @@ strobes. ``DELAY`` is
 written by software and, for sites 1 to 3, by the loop. The partition takes
 it at its next read.
 
-``OFFSET`` holds bits 20:0 the measured offset in units of 2^-16 sample
+``OFFSET`` holds in bits 20:0 the measured offset in units of 2^-16 sample
 (signed, sign-extended through bit 27), bit 28 edge, bit 29 weak, bit 30
-zeroed and bit 31 held (the update left the delay as it was). ``OFFSET``,
+zeroed and bit 31 held (the update left the delay equal to what it was, for
+example at a flagged peak or a gain of 0). ``OFFSET``,
 ``PEAK`` and ``CAPTURE_TL`` are written together at each update. Site 0's
 ``OFFSET`` and ``PEAK`` read 0.

@@ -410,7 +410,9 @@ at the first multiple of 256 whose tick comes at least 8 cycles after the
 enable reaches the core domain. Each later capture starts at the first
 multiple of 256 whose tick comes at least 8 cycles after the previous update.
 A site's capture is marked zeroed when any of its 256 words carried the zero
-flag.
+flag. A due antenna-0 word that is missing from the bus marks all four
+captures zeroed. ``LOOP_STATUS.BUSY`` is 1 from the cycle after the capture's
+first tick to the update.
 
 7.2 Correlation
 ---------------
@@ -446,14 +448,18 @@ update interval is
 plus the peak and loop arithmetic, rounded up to the next capture start
 (a multiple of 1,024 cycles). The table gives it for each lane count.
 
-==========  ================  ===================  ========================
-CORR_LANES  MAC work, cycles  Capture and passes   Update interval, cycles
-==========  ================  ===================  ========================
-1           25,344            26,368               26,624 (216.7 us)
-2           12,672            14,131               14,336 (116.7 us)
-3           8,448             9,538                10,240 (83.3 us)
-4           6,336             8,017                8,192 (66.7 us)
-==========  ================  ===================  ========================
+==========  ================  ===================  ==================  ========================
+CORR_LANES  MAC work, cycles  Capture and passes   Capture to update   Update interval, cycles
+==========  ================  ===================  ==================  ========================
+1           25,344            26,368               26,420              26,624 (216.7 us)
+2           12,672            14,131               14,183              14,336 (116.7 us)
+3           8,448             9,538                9,592               10,240 (83.3 us)
+4           6,336             8,017                8,069               8,192 (66.7 us)
+==========  ================  ===================  ==================  ========================
+
+The update is a one-cycle event in cycle *t*\ (*C*) + *U*, with *U* the
+capture-to-update figure above. The register file holds the new delays,
+offsets, peaks and ``CAPTURE_TL`` from the next cycle.
 
 The interval is measured as four times the difference of ``CAPTURE_TL``
 between successive updates, and must not exceed the MAC work divided by the
@@ -484,7 +490,8 @@ vertex lies at
   delta = sign(*num*) · floor(\|*num*\| · 32768 / *den*), or 0 when *den* is 0
 
 in units of 2^-16 sample, and the measured offset is
-*offset* = *p* · 65536 + delta (21-bit signed). At an edge, delta is 0.
+*offset* = *p* · 65536 + delta (21-bit signed). At an edge, delta is 0, and
+the offset of +16, which 21 bits cannot hold, saturates to 0x0FFFFF.
 
 7.5 Loop filter
 ---------------
@@ -506,8 +513,10 @@ fraction wraps, *D* changes by one and the read pointer slips by one sample
 acquisition range is therefore ±15 samples: an offset of 16 or more lands on
 the edge lag and is held.
 
-A software write to a site's ``DELAY`` register in the cycle of an update
-wins, and that site's step is dropped.
+A software write to a site's ``DELAY`` register that the register file
+takes in the cycle of an update, or in the three cycles before it, wins, and
+that site's step is dropped. ``GAIN``, ``THRESH`` and ``CORR_SHIFT`` are taken
+at the tick that starts the capture and hold for the whole update.
 
 8. Floorplan
 ============
