@@ -5,7 +5,7 @@
 package ulta_pkg;
 
   // Sizing parameter
-  localparam int CORR_LANES = 2;
+  localparam int CORR_LANES = 1;
 
   // Sites and lanes
   localparam int SITES      = 4;
