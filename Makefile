@@ -24,7 +24,7 @@ PHY_DAMAGED := tests/cases/phy_views_damaged
 # The damaged copy must fail, on its moved clock pin and its short arc
 check-phy-views:
 	@mkdir -p $(PHY_BUILD)
-	$(PYTHON) scripts/check_phy_views.py | tee $(PHY_BUILD)/views.log
+	$(PYTHON) scripts/check_phy_views.py
 	! $(PYTHON) scripts/check_phy_views.py --lef $(PHY_DAMAGED)/rxphy_x4.lef \
 	  --slow $(PHY_DAMAGED)/rxphy_x4_slow_1p08V_125C.lib > $(PHY_BUILD)/damaged.log
 	grep -q "pin clk is on Metal5" $(PHY_BUILD)/damaged.log

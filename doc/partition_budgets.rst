@@ -6,10 +6,11 @@
 ulta_site port timing budgets
 ==============================
 
-Every port of ``ulta_site`` is registered inside the partition, with no
-logic between a port and its register. The top drives the partition's
-inputs and captures its outputs with registers of its own, placed about
-1 mm away. Each port path is therefore split into the top's part, which
+Every data port of ``ulta_site`` (``lane_*``, ``tl_*``, ``cfg_*``,
+``smp_*``, ``sts_*``) is registered inside the partition, with no logic
+between the port and its register. The top drives the partition's inputs
+and captures its outputs with registers of its own, placed about 1 mm
+away. Each port path is therefore split into the top's part, which
 holds the top's register, its wire and buffers, and the partition's part,
 which holds the partition's input or output buffer, its wire and its
 register. The budgets below are the project's own and bind both levels.
@@ -43,7 +44,8 @@ Scan              ``scan_out``                     out        4.0        0.0
 
 ``rst_n`` feeds only the partition's reset synchronizer, so its budget
 holds the recovery and removal checks of that synchronizer's two
-registers.
+registers. ``scan_en`` reaches the scan enable of every flip-flop, and
+``scan_in`` and ``scan_out`` the first and last flip-flop of each chain.
 
 2. Scan shift mode
 ==================

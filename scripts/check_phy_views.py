@@ -399,7 +399,7 @@ def compare(result, first_label, first, second_label, second):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--lef", default=str(VIEWS / "rxphy_x4.lef"))
     parser.add_argument("--model", default=str(VIEWS / "rxphy_x4_model.sv"))
     for role, (corner, _, _) in CORNERS.items():

@@ -46,7 +46,7 @@ export OR_SEED    = 1705
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# The area script maps for delay on this kit; the default one leaves slow logic
+# ABC's area script, whose mapping is the faster one on this kit
 export ABC_AREA           = 1
 export REMOVE_ABC_BUFFERS = 1
 
@@ -78,9 +78,6 @@ export GPL_TIMING_DRIVEN = 0
 # Chains are stitched once the flops have places
 export POST_GLOBAL_PLACE_TCL = $(SITE_FLOW)/scan_stitch.tcl
 
-export HOLD_SLACK_MARGIN  = 0.03
-export SETUP_SLACK_MARGIN = 0.0
-
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -92,6 +89,9 @@ export CTS_BUF_DISTANCE  = 100
 # Port budgets follow the built tree, so the SDC is read again before repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SITE_FLOW)/post_cts.tcl
+
+export HOLD_SLACK_MARGIN  = 0.03
+export SETUP_SLACK_MARGIN = 0.0
 
 # ----------------------------------------------------------------------------
 # Routing

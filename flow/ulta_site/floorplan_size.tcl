@@ -40,13 +40,12 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 
 # Core rectangle
 # Square at the starting utilisation, widened where the SRAM row along the
-# north edge needs it: each SRAM keeps a halo on both sides, and a strip of
-# logic stays between the last one and the pin edge.
+# north edge needs it. The row runs from edge to edge, with two halos
+# between neighbours.
 set utilization [expr {$::env(ULTA_SITE_UTILIZATION) / 100.0}]
 set halo $::env(ULTA_SITE_HALO)
-set pin_strip 40.0
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set row_width [expr {$macro_row_width + 2.0 * $halo * $macro_count + $pin_strip}]
+set row_width [expr {$macro_row_width + 2.0 * $halo * ($macro_count - 1)}]
 set core_width [expr {max(sqrt($core_area), $row_width)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]

@@ -46,14 +46,24 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Edge length, short of the SRAM row that macros.tcl lays along the north
+# edge and that reaches the pin edge
+set top [$core yMax]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set top [expr {min($top, [$core yMax] - [$master getHeight])}]
+  }
+}
+set low [expr {double([$core yMin]) / $dbu + 20.0}]
+set high [expr {double($top) / $dbu - 20.0}]
+
 # One pin every ten horizontal tracks, closer only where the edge is short,
-# alternating Metal3 and Metal5
+# alternating Metal3 and Metal5, with 20 um between groups
 set track 0.42
 set layers {Metal3 Metal5}
-set x [expr {double([$die xMax]) / $dbu}]
-set low [expr {double([$core yMin]) / $dbu + 20.0}]
-set high [expr {double([$core yMax]) / $dbu - 20.0}]
 set gap 20.0
+set x [expr {double([$die xMax]) / $dbu}]
 set south [dict get $group_pins south]
 set middle [dict get $group_pins middle]
 set north [dict get $group_pins north]

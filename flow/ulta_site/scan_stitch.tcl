@@ -3,9 +3,8 @@
 # ============================================================================
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set chain_count 2
-set band_height [expr {4 * 3.78 * $dbu}]
+set band_height [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
 # The net behind a port, past the buffer that buffer_ports put on it
 proc port_net {block name} {
@@ -33,13 +32,8 @@ foreach inst [$block getInsts] {
   set key [expr {$band % 2 ? -$x : $x}]
   lappend flops [list $band $key [$inst getName]]
 }
-set order {}
-foreach flop [lsort -integer -index 1 $flops] {
-  lappend order $flop
-}
-set order [lsort -integer -index 0 $order]
 set names {}
-foreach flop $order {
+foreach flop [lsort -integer -index 0 [lsort -integer -index 1 $flops]] {
   lappend names [lindex $flop 2]
 }
 
@@ -48,8 +42,8 @@ foreach flop $order {
 set half [expr {([llength $names] + 1) / 2}]
 set chains [list [lreverse [lrange $names 0 [expr {$half - 1}]]] [lrange $names $half end]]
 
-# No chain may end on a synchronizer's first stage, whose output an
-# unstable capture would put on the scan port
+# No chain ends on a synchronizer's first stage, which would then drive the
+# scan port unsynchronized
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lindex $chains $chain]
   while {[string match *stage1* [lindex $members end]]} {

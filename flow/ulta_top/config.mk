@@ -75,6 +75,7 @@ export MACRO_PLACEMENT_TCL  = $(TOP_FLOW)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/keepout.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 export PDN_TCL              = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL         = $(TOP_FLOW)/post_pdn.tcl
 export REMOVE_ABC_BUFFERS   = 1
 export IO_PLACER_H          = Metal3 Metal5
 export IO_PLACER_V          = Metal2 Metal4

@@ -106,7 +106,7 @@ foreach name $srams {
 # ============================================================================
 
 # The registers on the PHY's parallel port sit in a band 30 to 130 um north
-# of the PHY, spanning its north pins and 40 um either side.
+# of the PHY, spanning its north pins and 40 um either side, on whole rows.
 set pin_left  $core_right
 set pin_right $core_left
 foreach mterm [[$phy getMaster] getMTerms] {
@@ -120,11 +120,15 @@ foreach mterm [[$phy getMaster] getMTerms] {
   set pin_left  [expr {min($pin_left,  $phy_x + [um [$box xMin]])}]
   set pin_right [expr {max($pin_right, $phy_x + [um [$box xMax]])}]
 }
+set row_height  3.78
+set fence_left  [expr {$core_left + [snap [expr {$pin_left - 40.0 - $core_left}] 0.48]}]
+set fence_right [expr {$core_left + [snap [expr {$pin_right + 40.0 - $core_left}] 0.48]}]
+set fence_low   [expr {$core_bottom + ceil(($phy_top + 30.0 - $core_bottom) / $row_height - 1e-6) * $row_height}]
+set fence_high  [expr {$fence_low + [snap 100.0 $row_height]}]
 set fence [odb::dbRegion_create $block phy_interface]
 $fence setRegionType EXCLUSIVE
-odb::dbBox_create $fence \
-  [ord::microns_to_dbu [expr {$pin_left - 40.0}]] [ord::microns_to_dbu [expr {$phy_top + 30.0}]] \
-  [ord::microns_to_dbu [expr {$pin_right + 40.0}]] [ord::microns_to_dbu [expr {$phy_top + 130.0}]]
+odb::dbBox_create $fence [ord::microns_to_dbu $fence_left] [ord::microns_to_dbu $fence_low] \
+  [ord::microns_to_dbu $fence_right] [ord::microns_to_dbu $fence_high]
 set group [odb::dbGroup_create $fence phy_interface]
 set fenced 0
 foreach inst [$block getInsts] {

@@ -2,28 +2,35 @@
 # keepout.tcl: placement keep-outs around the macros of ulta_top
 # ============================================================================
 
-# Drawn once the macros are fixed: the macro placer counts a blockage over a
-# macro twice and stops (MPL-0065).
+# Each keep-out is a ring of strips beside its macro, never over it: the
+# placers count a blockage over a macro twice (MPL-0065, GPL-0304).
 set block [ord::get_db_block]
 
-proc um {dbu} {
-  return [ord::dbu_to_microns $dbu]
+proc keep_out {inst width} {
+  set box    [$inst getBBox]
+  set die    [[ord::get_db_block] getDieArea]
+  set left   [ord::dbu_to_microns [$box xMin]]
+  set bottom [ord::dbu_to_microns [$box yMin]]
+  set right  [ord::dbu_to_microns [$box xMax]]
+  set top    [ord::dbu_to_microns [$box yMax]]
+  set low    [expr {max($bottom - $width, [ord::dbu_to_microns [$die yMin]])}]
+  set high   [expr {$top + $width}]
+  create_blockage -region [list [expr {$left - $width}] $low $left $high]
+  create_blockage -region [list $right $low [expr {$right + $width}] $high]
+  create_blockage -region [list $left $top $right $high]
+  if {$low < $bottom} {
+    create_blockage -region [list $left $low $right $bottom]
+  }
 }
 
 # PHY halo
 # No cell within 30 um of the PHY. Its south side is the die edge.
-set box [[$block findInst u_phy] getBBox]
-set halo 30.0
-create_blockage -region [list [expr {[um [$box xMin]] - $halo}] [um [$box yMin]] \
-                              [expr {[um [$box xMax]] + $halo}] [expr {[um [$box yMax]] + $halo}]]
+keep_out [$block findInst u_phy] 30.0
 
 # Partitions and SRAMs
 # 2 um keeps cells off the macro edges.
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || [$inst getName] eq "u_phy"} {
-    continue
+  if {[[$inst getMaster] isBlock] && [$inst getName] ne "u_phy"} {
+    keep_out $inst 2.0
   }
-  set box [$inst getBBox]
-  create_blockage -region [list [expr {[um [$box xMin]] - 2.0}] [expr {[um [$box yMin]] - 2.0}] \
-                                [expr {[um [$box xMax]] + 2.0}] [expr {[um [$box yMax]] + 2.0}]]
 }

@@ -29,7 +29,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 
 # TopMetal2 pairs run 80 um apart, phased so that four of them lie on the
-# PHY's VDD and VSS pins (VDD at the lowest one).
+# PHY's VDD and VSS pins (VDD at the lowest one). The offset gives a
+# strap's centre line.
 set phy_box  [$phy getBBox]
 set vdd_low  {}
 foreach mpin [[[$phy getMaster] findMTerm VDD] getMPins] {
@@ -42,12 +43,13 @@ foreach mpin [[[$phy getMaster] findMTerm VDD] getMPins] {
 }
 set core_bottom [um [[$block getCoreArea] yMin]]
 set pair_pitch  80.0
-set tm2_offset  [expr {fmod($vdd_low - $core_bottom, $pair_pitch)}]
+set tm2_width   10.0
+set tm2_offset  [expr {fmod($vdd_low + $tm2_width / 2.0 - $core_bottom, $pair_pitch)}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -spacing 35.0 -pitch $pair_pitch -offset 20.0
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 30.0 -pitch $pair_pitch \
+add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -spacing 30.0 -pitch $pair_pitch \
   -offset $tm2_offset -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
@@ -67,67 +69,8 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 # PHY keep-out
-# TopMetal2 may cross the PHY only on its VDD and VSS pins, so the rest of
-# the macro is blocked on TopMetal2 while the straps are drawn.
+# TopMetal2 may cross the PHY only on its VDD and VSS pins. The PHY is
+# blocked on TopMetal2 while the flow draws the grid, and post_pdn.tcl then
+# bridges the straps that are in line with those pins.
 set tm2 [[ord::get_db_tech] findLayer TopMetal2]
-set bands {}
-foreach net {VDD VSS} {
-  foreach mpin [[[$phy getMaster] findMTerm $net] getMPins] {
-    foreach shape [$mpin getGeometry] {
-      lappend bands [list [expr {[$phy_box yMin] + [$shape yMin]}] [expr {[$phy_box yMin] + [$shape yMax]}]]
-    }
-  }
-}
-set bands [lsort -integer -index 0 $bands]
-set keepouts {}
-set from [$phy_box yMin]
-foreach band $bands {
-  lassign $band low high
-  if {$low > $from} {
-    lappend keepouts [odb::dbObstruction_create $block $tm2 [$phy_box xMin] $from [$phy_box xMax] $low]
-  }
-  set from $high
-}
-if {$from < [$phy_box yMax]} {
-  lappend keepouts [odb::dbObstruction_create $block $tm2 [$phy_box xMin] $from [$phy_box xMax] [$phy_box yMax]]
-}
-
-pdngen
-
-foreach keepout $keepouts {
-  odb::dbObstruction_destroy $keepout
-}
-
-# ============================================================================
-# VDDA
-# ============================================================================
-
-# Four 20 um TopMetal2 straps from the south edge across both VDDA pins,
-# apart from the digital grid. Each is also a VDDA pin of the block.
-set vdda_top {}
-foreach mpin [[[$phy getMaster] findMTerm VDDA] getMPins] {
-  foreach shape [$mpin getGeometry] {
-    set high [expr {[$phy_box yMin] + [$shape yMax]}]
-    if {$vdda_top eq "" || $high > $vdda_top} {
-      set vdda_top $high
-    }
-  }
-}
-set vdda [$block findNet VDDA]
-$vdda setSpecial
-$vdda setSigType POWER
-set vdda_wire [odb::dbSWire_create $vdda ROUTED]
-set vdda_pin  [odb::dbBTerm_create $vdda VDDA]
-$vdda_pin setSigType POWER
-$vdda_pin setIoType INOUT
-set strap_width [dbu 20.0]
-set phy_width   [expr {[$phy_box xMax] - [$phy_box xMin]}]
-foreach eighth {1 3 5 7} {
-  set centre [expr {[$phy_box xMin] + $phy_width * $eighth / 8}]
-  set left   [expr {$centre - $strap_width / 2}]
-  set right  [expr {$left + $strap_width}]
-  odb::dbSBox_create $vdda_wire $tm2 $left [[$block getDieArea] yMin] $right $vdda_top STRIPE
-  set bpin [odb::dbBPin_create $vdda_pin]
-  odb::dbBox_create $bpin $tm2 $left [[$block getDieArea] yMin] $right $vdda_top
-  $bpin setPlacementStatus FIRM
-}
+odb::dbObstruction_create $block $tm2 [$phy_box xMin] [$phy_box yMin] [$phy_box xMax] [$phy_box yMax]
