@@ -82,3 +82,79 @@ site-place-report: $(SITE_RESULTS)/3_place.odb
 	$(SITE_ORFS) CORNERS=slow ULTA_SITE_REPORT=$(CURDIR)/$(SITE_BUILD)/place_report.txt \
 	  RUN_SCRIPT=$(CURDIR)/flow/ulta_site/report_place.tcl run
 	cat $(SITE_BUILD)/place_report.txt
+
+# ----------------------------------------------------------------------------
+# Function: design files, benches, coverage and mutants
+# ----------------------------------------------------------------------------
+
+SIGNOFF ?= signoff
+CI_OUT  := build/ci
+
+.PHONY: bench site-bench top-bench site-mutants top-mutants
+
+bench: site-bench top-bench
+
+site-bench:
+	$(SIGNOFF) run signoff/ulta_site.toml --only lock,design,bench -j $(NUM_CORES) --out $(CI_OUT)/site_bench
+
+top-bench:
+	$(SIGNOFF) run signoff/ulta_top.toml --only lock,design,bench -j $(NUM_CORES) --out $(CI_OUT)/top_bench
+
+site-mutants:
+	$(SIGNOFF) run signoff/ulta_site.toml --only mutants -j $(NUM_CORES) --out $(CI_OUT)/site_mutants
+
+top-mutants:
+	$(SIGNOFF) run signoff/ulta_top.toml --only mutants -j $(NUM_CORES) --out $(CI_OUT)/top_mutants
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: ci ci-early
+
+ci: check-phy-views bench site-mutants top-mutants site-place ci-early
+
+ci-early: $(SITE_RESULTS)/3_place.odb
+	$(SIGNOFF) run signoff/ulta_site.toml --early $(SITE_RESULTS)/3_place.odb -j $(NUM_CORES) --out $(CI_OUT)/site_early
+
+# ----------------------------------------------------------------------------
+# PHY view generator and four-state reset check
+# ----------------------------------------------------------------------------
+
+.PHONY: phy-views xcheck
+
+# Compared with views/rxphy_x4/ by the sign-off configuration
+phy-views:
+	rm -rf $(PHY_BUILD)/generated
+	$(PYTHON) scripts/make_phy_views.py $(PHY_BUILD)/generated
+
+XCHECK_BUILD := build/xcheck
+XCHECK_BAD   := tests/cases/xcheck_bad
+XCHECK_TB    := tests/xcheck/ulta_top_xcheck_tb.sv
+XCHECK_RTL    = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/ulta_top.json'))['files']))")
+XCHECK_LIBS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                views/rxphy_x4/rxphy_lanes_pkg.sv views/rxphy_x4/rxphy_x4_model.sv
+XCHECK_IVERILOG := iverilog -g2012 -DFUNCTIONAL -s ulta_top_xcheck_tb
+
+# The damaged copy, whose write response flag lost its reset, must fail
+xcheck:
+	@test -n "$(PDK_ROOT)" || { echo "xcheck: PDK_ROOT is not set"; exit 1; }
+	@mkdir -p $(XCHECK_BUILD)
+	$(XCHECK_IVERILOG) -o $(XCHECK_BUILD)/good.vvp $(XCHECK_LIBS) $(XCHECK_RTL) $(XCHECK_TB) \
+	  > $(XCHECK_BUILD)/good_compile.log 2>&1 || { cat $(XCHECK_BUILD)/good_compile.log; exit 1; }
+	vvp -n $(XCHECK_BUILD)/good.vvp > $(XCHECK_BUILD)/good.log 2>&1 || { cat $(XCHECK_BUILD)/good.log; exit 1; }
+	grep -q "^XCHECK PASS" $(XCHECK_BUILD)/good.log
+	rm -rf $(XCHECK_BUILD)/bad
+	mkdir -p $(XCHECK_BUILD)/bad
+	cp -r rtl $(XCHECK_BUILD)/bad/
+	patch -s -d $(XCHECK_BUILD)/bad -p1 < $(XCHECK_BAD)/ulta_axi_slave.patch
+	$(XCHECK_IVERILOG) -o $(XCHECK_BUILD)/bad.vvp $(XCHECK_LIBS) $(addprefix $(XCHECK_BUILD)/bad/,$(XCHECK_RTL)) \
+	  $(XCHECK_TB) > $(XCHECK_BUILD)/bad_compile.log 2>&1 || { cat $(XCHECK_BUILD)/bad_compile.log; exit 1; }
+	! vvp -n $(XCHECK_BUILD)/bad.vvp > $(XCHECK_BUILD)/bad.log 2>&1
+	grep -q "^XCHECK FAIL" $(XCHECK_BUILD)/bad.log
+	grep -q "s_axi_bresp is x" $(XCHECK_BUILD)/bad.log
+	@echo "xcheck: RTL passes, damaged copy fails"

@@ -58,3 +58,16 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and the top's chains are added by the flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Generated views
+# ----------------------------------------------------------------------------
+
+# make phy-views writes these from scripts/make_phy_views.py
+[[rebuilt]]
+committed = "views/rxphy_x4/*.lef"
+built     = "build/phy_views/generated/*.lef"
+
+[[rebuilt]]
+committed = "views/rxphy_x4/*.lib"
+built     = "build/phy_views/generated/*.lib"
