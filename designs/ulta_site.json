@@ -43,7 +43,8 @@
       "+test=overwrite",
       "+test=framing",
       "+test=disabled",
-      "+test=reset"
+      "+test=reset",
+      "+test=ahead"
     ]
   },
   "spec": "doc/specification.rst",

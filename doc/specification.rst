@@ -192,8 +192,9 @@ deframer and becomes the reference for the
 next timestamp. A frame whose CRC fails unlocks it. Every frame that started
 and did not pass its CRC, including an abandoned one, counts one CRC error.
 While its reset is asserted a partition ignores lane words. Its own reset
-synchronizer adds two cycles, so it takes lane words from the third cycle
-after its ``rst_n`` port rises.
+synchronizer adds two cycles: the first lane word it takes is the one at its
+port two cycles after the first cycle in which ``rst_n`` is high. It emits no
+output word for a timeline value that no tick announced after the reset.
 
 4. Jitter queue
 ===============
