@@ -158,3 +158,31 @@ xcheck:
 	grep -q "^XCHECK FAIL" $(XCHECK_BUILD)/bad.log
 	grep -q "s_axi_bresp is x" $(XCHECK_BUILD)/bad.log
 	@echo "xcheck: RTL passes, damaged copy fails"
+
+# ----------------------------------------------------------------------------
+# ulta_site routing, GDS and hand-off views
+# ----------------------------------------------------------------------------
+
+SITE_VIEWS := $(SITE_BUILD)/views
+
+.PHONY: site-route site-gds site-views
+
+site-route: $(SITE_RESULTS)/6_final.odb
+site-gds: $(SITE_RESULTS)/6_final.gds
+site-views: $(SITE_VIEWS)/ulta_site_slow.lib $(SITE_VIEWS)/ulta_site_typ.lib $(SITE_VIEWS)/ulta_site_fast.lib
+
+$(SITE_BUILD)/route.sha256: $(SITE_BUILD)/place.sha256 FORCE
+	@sha256sum $< flow/ulta_site/post_cts.tcl flow/ulta_site/pre_global_route.tcl | sha256sum > $@.tmp
+	$(update_hash)
+
+$(SITE_RESULTS)/6_final.odb: $(SITE_BUILD)/route.sha256 | $(SITE_RESULTS)/3_place.odb
+	$(SITE_ORFS) clean_cts clean_route clean_finish
+	$(SITE_ORFS) do-cts do-route do-finish
+
+$(SITE_RESULTS)/6_final.gds: $(SITE_RESULTS)/6_final.odb
+	$(SITE_ORFS) do-gds
+
+# One corner per session
+$(SITE_VIEWS)/ulta_site_%.lib: $(SITE_RESULTS)/6_final.odb flow/ulta_site/abstract.tcl $(SITE_SDC)
+	$(SITE_ORFS) CORNERS=$* ULTA_ABSTRACT=1 ULTA_VIEW_DIR=$(CURDIR)/$(SITE_VIEWS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/ulta_site/abstract.tcl run

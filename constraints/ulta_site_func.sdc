@@ -41,7 +41,11 @@ if {$signoff_session} {
 
 # Every port is registered inside the partition. The top's flops stand about
 # 1 mm away and take 4.0 ns of each period, inputs and outputs alike.
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# The partition's timing views are written without the driving cells,
+# since write_timing_model would count the clock's driver into every arc.
+if {![info exists ::env(ULTA_ABSTRACT)]} {
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 set outside [at_mean_arrival clk_core]

@@ -23,7 +23,7 @@ model = ["views/rxphy_x4/rxphy_lanes_pkg.sv", "views/rxphy_x4/rxphy_x4_model.sv"
 
 [[macro]]
 name = "ulta_site"
-lef  = "build/ulta_site/results/ihp-sg13g2/ulta_site/base/ulta_site.lef"
+lef  = "build/ulta_site/views/ulta_site.lef"
 gds  = "build/ulta_site/results/ihp-sg13g2/ulta_site/base/6_final.gds"
 lib  = { slow = "build/ulta_site/views/ulta_site_slow.lib", typical = "build/ulta_site/views/ulta_site_typ.lib", fast = "build/ulta_site/views/ulta_site_fast.lib" }
 

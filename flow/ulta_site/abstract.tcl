@@ -1,0 +1,24 @@
+# ============================================================================
+# abstract.tcl: partition abstract LEF and one corner's Liberty
+# ============================================================================
+
+# One corner per session: with several loaded, every view would get the
+# slow corner's clock-to-output and hide hold misses at the top.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+# The constraints drop the ports' driving cells here (ULTA_ABSTRACT), since
+# write_timing_model would count the clock driver into every arc.
+read_sdc $::env(ULTA_SITE_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# The top's tree allows for the partition's own insertion delay
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+
+set corner $::env(CORNERS)
+file mkdir $::env(ULTA_VIEW_DIR)
+write_timing_model -scene $corner $::env(ULTA_VIEW_DIR)/ulta_site_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(ULTA_VIEW_DIR)/ulta_site.lef
