@@ -67,7 +67,14 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=crc",
+      "+test=lane_loss",
+      "+test=edge",
+      "+test=limits",
+      "+test=noise",
+      "+test=core_reset",
+      "+test=axi_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -57,3 +57,12 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_frac[0]", "cfg_frac[1]", "cfg_frac[2]", "cfg_frac[3]", "cfg_frac[4]", "cfg_frac[5]"]
+reason = "the interpolator takes the fraction's upper ten bits; the port keeps the register's full 16 bits"

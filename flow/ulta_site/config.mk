@@ -90,7 +90,9 @@ export CTS_BUF_DISTANCE  = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SITE_FLOW)/post_cts.tcl
 
-export HOLD_SLACK_MARGIN  = 0.03
+# Sign-off's own extraction read 20 ps less hold slack at the SRAM inputs
+# than the flow's estimate at the fast corner
+export HOLD_SLACK_MARGIN  = 0.08
 export SETUP_SLACK_MARGIN = 0.0
 
 # ----------------------------------------------------------------------------

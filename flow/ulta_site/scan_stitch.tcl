@@ -86,10 +86,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $iterm disconnect
     $iterm connect $previous
   }
+
+  # A buffer drives the port, as at every other output
+  set last [$block findInst [lindex $chains $chain end]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer$chain"]
+  $buffer setLocation {*}[$last getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_port$chain"]
+  [$buffer findITerm X] connect $port_net
   foreach bterm [$out getBTerms] {
     $bterm disconnect
-    $bterm connect $previous
+    $bterm connect $port_net
   }
   odb::dbNet_destroy $out
   puts "Scan chain $chain: [llength [lindex $chains $chain]] flip-flops"
 }
+
+# The port buffers need their supply pins on the grid
+global_connect
