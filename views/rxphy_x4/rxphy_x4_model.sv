@@ -2,9 +2,7 @@
 // rxphy_x4_model.sv: behavioural model of the receive PHY
 // ============================================================================
 
-module rxphy_x4
-  import rxphy_lanes_pkg::*;
-(
+module rxphy_x4 (
   input  logic        clk,
 
   // Parallel port
@@ -26,16 +24,16 @@ module rxphy_x4
     assign lane_on = ctl[5*i] & ~ctl[5*i+1];
 
     always_ff @(posedge clk) begin
-      rxd[16*i +: 16] <= lane_data[i];
-      rxk[2*i +: 2]   <= lane_k[i];
-      rxv[i]          <= lane_valid[i] & lane_on;
-      rxe[i]          <= lane_err[i];
+      rxd[16*i +: 16] <= rxphy_lanes_pkg::lane_data[i];
+      rxk[2*i +: 2]   <= rxphy_lanes_pkg::lane_k[i];
+      rxv[i]          <= rxphy_lanes_pkg::lane_valid[i] & lane_on;
+      rxe[i]          <= rxphy_lanes_pkg::lane_err[i];
     end
   end
 
   // Control as seen by the PHY
   always_ff @(posedge clk) begin
-    ctl_seen <= ctl;
+    rxphy_lanes_pkg::ctl_seen <= ctl;
   end
 
 endmodule
