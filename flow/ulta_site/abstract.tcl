@@ -20,5 +20,5 @@ set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
 file mkdir $::env(ULTA_VIEW_DIR)
-write_timing_model -scene $corner $::env(ULTA_VIEW_DIR)/ulta_site_$corner.lib
+write_timing_model -scene $corner -library_name ulta_site_$corner $::env(ULTA_VIEW_DIR)/ulta_site_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(ULTA_VIEW_DIR)/ulta_site.lef

@@ -8,7 +8,7 @@ remove_buffers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Cell and macro area
+# Cell and macro area, scan flip-flops included
 set cell_area 0.0
 set cell_count 0
 set macro_area 0.0
@@ -16,6 +16,13 @@ set macro_row_width 0.0
 set macro_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+
+  # A flip-flop counts at its scan twin's size, which scan_replace puts in
+  # right after the floorplan
+  set twin [[ord::get_db] findMaster [string map {sg13g2_dfr sg13g2_sdfr} [$master getName]]]
+  if {$twin ne "NULL"} {
+    set master $twin
+  }
   set width [expr {double([$master getWidth]) / $dbu}]
   set height [expr {double([$master getHeight]) / $dbu}]
   if {[$master isBlock]} {

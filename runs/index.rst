@@ -1,0 +1,22 @@
+.. ============================================================================
+.. index.rst: table of implementation runs
+.. ============================================================================
+
+=================
+Pajuil-ULTA runs
+=================
+
+Every run that decided something has a record beside this table. Slack is
+at the slow corner (setup) and the fast corner (hold) with 5% on-chip
+variation and 240 ps (setup) and 50 ps (hold) uncertainty. A dash marks a
+figure that the run did not reach.
+
+======  ==========  ===============  =========  ========  ==========  =========  ==========  ============  ===============================
+Run     Level       Stage reached    WNS (ns)   TNS (ns)  Hold (ns)   Overflow   DRC         Area (um2)    Record
+======  ==========  ===============  =========  ========  ==========  =========  ==========  ============  ===============================
+C1      ulta_top    synthesis        -          -         -           -          -           794,641       corr_lanes.rst
+S1      ulta_site   sign-off         +0.373     0         -0.012      0          0           226,336       s1_partition_first_route.rst
+T1      ulta_top    placement        +0.111     0         -0.658 (1)  -          -           297,594       t1_top_first_place.rst
+======  ==========  ===============  =========  ========  ==========  =========  ==========  ============  ===============================
+
+(1) Before the clock tree and before hold repair, with ideal clocks.
