@@ -50,7 +50,8 @@ Level or macro                     Instances  Contents                          
 =================================  =========  ================================  ====================
 ulta_top                           1          PHY interface, pipelines,         14,000 own cells
                                               timeline, capture, correlator,
-                                              loop filter, AXI4-Lite, registers
+                                              loop filter, AXI4-Lite,
+                                              registers
 ulta_site                          4          deframer, CRC-16, write side,     16,000 cells each
                                               queue, read side, Farrow
 RM_IHPSG13_1P_512x32_c2_bm_bist    8          jitter queue, one per antenna     416.64 x 191.34 um
@@ -60,7 +61,9 @@ rxphy_x4                           1          four-lane receive PHY             
 
 The sizing parameter ``CORR_LANES`` (1 to 4) sets the number of complex MAC
 lanes of the correlator. It is defined once in ``ulta_pkg``, which the RTL
-and the testbenches import.
+and the testbenches import. It is 1, the value that brought the top's own
+cell count nearest to the estimate at the first synthesis (17,936 cells with
+one lane, 20,413 with two).
 
 2. Clocks, resets and modes
 ===========================
@@ -71,12 +74,12 @@ and the testbenches import.
 Two clocks enter at the west edge. They share a source but have no
 controlled phase at the block boundary, so they are treated as asynchronous.
 
-=========  ==============  ================  ============  ==============================
-Clock      Source port     Functional period Shift period  Domain
-=========  ==============  ================  ============  ==============================
-clk_core   clk_core        8.138 ns          40 ns         everything except the AXI slave
-clk_axi    clk_axi         16.276 ns         40 ns         AXI4-Lite slave, its crossing end
-=========  ==============  ================  ============  ==============================
+=========  ==============  =================  ============  =================================
+Clock      Source port     Functional period  Shift period  Domain
+=========  ==============  =================  ============  =================================
+clk_core   clk_core        8.138 ns           40 ns         everything except the AXI slave
+clk_axi    clk_axi         16.276 ns          40 ns         AXI4-Lite slave, its crossing end
+=========  ==============  =================  ============  =================================
 
 Setup uncertainty is 240 ps and hold uncertainty 50 ps on both clocks in
 every mode. Timing is signed off at the slow corner (1.08 V, 125 C) with 5%
@@ -142,17 +145,17 @@ byte), a valid flag (``lane_valid``) and a code error flag (``lane_err``).
 A frame carries 32 sample periods of both antennas in 128 words. Its words
 are numbered 0 to 127 from the start word.
 
-=========  ============================  =================================================
-Word       Content                       Rule
-=========  ============================  =================================================
-0          start word                    ``lane_k`` = 11, ``lane_data`` = 0xFBFB (K27.7 twice)
-1          timestamp bits 31:16          data word
-2          timestamp bits 15:0           data word, bits 4:0 must be 0
-3          sequence number               data word, covered by the CRC only
-4 to 99    payload, 96 words             3 words per sample period
-100        CRC-16                        data word
-101 to 127 idle                          any content, not checked
-=========  ============================  =================================================
+==========  ====================  =====================================================
+Word        Content               Rule
+==========  ====================  =====================================================
+0           start word            ``lane_k`` = 11, ``lane_data`` = 0xFBFB (K27.7 twice)
+1           timestamp bits 31:16  data word
+2           timestamp bits 15:0   data word, bits 4:0 must be 0
+3           sequence number       data word, covered by the CRC only
+4 to 99     payload, 96 words     3 words per sample period
+100         CRC-16                data word
+101 to 127  idle                  any content, not checked
+==========  ====================  =====================================================
 
 A data word has ``lane_valid`` = 1, ``lane_k`` = 00 and ``lane_err`` = 0.
 The timestamp *T* counts sample periods and is a multiple of 32. Sample
