@@ -112,7 +112,7 @@ top-mutants:
 
 .PHONY: ci ci-early
 
-ci: check-phy-views bench site-mutants top-mutants site-place ci-early
+ci: check-phy-views xcheck bench site-mutants top-mutants site-place ci-early top-early
 
 ci-early: $(SITE_RESULTS)/3_place.odb
 	$(SIGNOFF) run signoff/ulta_site.toml --early $(SITE_RESULTS)/3_place.odb -j $(NUM_CORES) --out $(CI_OUT)/site_early
@@ -186,3 +186,101 @@ $(SITE_RESULTS)/6_final.gds: $(SITE_RESULTS)/6_final.odb
 $(SITE_VIEWS)/ulta_site_%.lib: $(SITE_RESULTS)/6_final.odb flow/ulta_site/abstract.tcl $(SITE_SDC)
 	$(SITE_ORFS) CORNERS=$* ULTA_ABSTRACT=1 ULTA_VIEW_DIR=$(CURDIR)/$(SITE_VIEWS) \
 	  RUN_SCRIPT=$(CURDIR)/flow/ulta_site/abstract.tcl run
+
+include flow/ulta_top/top.mk
+
+# ----------------------------------------------------------------------------
+# Project checks: flat timing, VDDA, PHY keep-out and scan shift
+# ----------------------------------------------------------------------------
+
+CHECKS_BUILD := build/checks
+TOP_FINAL    ?= build/ulta_top/results/ihp-sg13g2/ulta_top/base
+TECH_LEF     := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+CELL_LEF     := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+STA          ?= sta
+OPENROAD     ?= openroad
+
+.PHONY: project-checks flat-timing vdda-check phy-keepout scan-shift
+
+project-checks: flat-timing vdda-check phy-keepout scan-shift
+
+# Both corners, one per session; the PHY view with late rxd outputs must fail
+FLAT_LATE_PHY := tests/cases/flat_timing_late_phy
+flat-timing:
+	@mkdir -p $(CHECKS_BUILD)
+	@for corner in slow fast; do \
+	  FLAT_CORNER=$$corner FLAT_TOP=$(TOP_FINAL) FLAT_SITE=$(SITE_RESULTS) \
+	    $(STA) -no_init -exit scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_$$corner.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(pass|FAIL) |^flat_timing|^Error' $(CHECKS_BUILD)/flat_timing_$$corner.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
+	sed -f $(FLAT_LATE_PHY)/rxphy_x4_slow.sed views/rxphy_x4/rxphy_x4_slow_1p08V_125C.lib \
+	  > $(CHECKS_BUILD)/rxphy_x4_late_slow.lib
+	! FLAT_CORNER=slow FLAT_TOP=$(TOP_FINAL) FLAT_SITE=$(SITE_RESULTS) FLAT_PHY_LIB=$(CHECKS_BUILD)/rxphy_x4_late_slow.lib \
+	  $(STA) -no_init -exit scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_late_phy.log 2>&1
+	grep -q "^FAIL  PHY outputs to u_phy_if *max" $(CHECKS_BUILD)/flat_timing_late_phy.log
+	@echo "flat-timing: both corners pass, late PHY view fails"
+
+# Routed top, or the placed one until it is routed; the narrow strap must fail
+VDDA_DB      = $(firstword $(wildcard $(TOP_FINAL)/6_final.odb) $(TOP_FINAL)/3_place.odb)
+VDDA_DAMAGED := tests/cases/vdda_damaged
+vdda-check:
+	@mkdir -p $(CHECKS_BUILD)
+	VDDA_ODB=$(VDDA_DB) $(OPENROAD) -no_init -exit scripts/vdda_check.tcl > $(CHECKS_BUILD)/vdda_check.log 2>&1 || \
+	  { grep -E '^(pass|FAIL|database|layer|TopMetal|Error)' $(CHECKS_BUILD)/vdda_check.log; exit 1; }
+	@grep -E '^(pass|FAIL|database|layer|TopMetal)' $(CHECKS_BUILD)/vdda_check.log
+	! VDDA_DEF=$(VDDA_DAMAGED)/ulta_top.def VDDA_LEFS="$(TECH_LEF) views/rxphy_x4/rxphy_x4.lef" \
+	  $(OPENROAD) -no_init -exit scripts/vdda_check.tcl > $(CHECKS_BUILD)/vdda_damaged.log 2>&1
+	grep -q "^FAIL  VDDA static drop" $(CHECKS_BUILD)/vdda_damaged.log
+	grep -q "^FAIL  VDDA strap current density" $(CHECKS_BUILD)/vdda_damaged.log
+	@echo "vdda-check: top passes, narrow strap fails"
+
+# The damaged layout, with a cell in the halo and a wire across the PHY,
+# must fail on both; then the routed top
+KEEPOUT_DAMAGED := tests/cases/phy_keepout_damaged
+phy-keepout:
+	@mkdir -p $(CHECKS_BUILD)
+	! KEEPOUT_DEF=$(KEEPOUT_DAMAGED)/ulta_top.def KEEPOUT_LEFS="$(TECH_LEF) $(CELL_LEF) views/rxphy_x4/rxphy_x4.lef" \
+	  $(OPENROAD) -no_init -exit scripts/phy_keepout.tcl > $(CHECKS_BUILD)/phy_keepout_damaged.log 2>&1
+	grep -q "^FAIL  no cell within 30 um of u_phy (1 found" $(CHECKS_BUILD)/phy_keepout_damaged.log
+	grep -q "sb_valid wire Metal5" $(CHECKS_BUILD)/phy_keepout_damaged.log
+	KEEPOUT_ODB=$(TOP_FINAL)/6_final.odb $(OPENROAD) -no_init -exit scripts/phy_keepout.tcl \
+	  > $(CHECKS_BUILD)/phy_keepout.log 2>&1 || \
+	  { grep -E '^(pass|FAIL|database|u_phy|routed| {10}|Error)' $(CHECKS_BUILD)/phy_keepout.log; exit 1; }
+	@grep -E '^(pass|FAIL|database|u_phy|routed)' $(CHECKS_BUILD)/phy_keepout.log
+	@echo "phy-keepout: damaged layout fails, routed top passes"
+
+# The partition, the same with one scan enable tied low, which must fail,
+# and the top
+SCAN_DAMAGED := tests/cases/scan_shift_damaged
+scan-shift:
+	scripts/scan_shift/scan_shift.sh $(CHECKS_BUILD)/scan_site ulta_site 2 $(SITE_RESULTS)/6_final.v
+	@mkdir -p $(CHECKS_BUILD)/scan_damaged
+	sed -f $(SCAN_DAMAGED)/ulta_site.sed $(SITE_RESULTS)/6_final.v > $(CHECKS_BUILD)/scan_damaged/ulta_site.v
+	! cmp -s $(SITE_RESULTS)/6_final.v $(CHECKS_BUILD)/scan_damaged/ulta_site.v
+	! scripts/scan_shift/scan_shift.sh $(CHECKS_BUILD)/scan_damaged/run ulta_site 2 \
+	  $(CHECKS_BUILD)/scan_damaged/ulta_site.v > $(CHECKS_BUILD)/scan_damaged.log 2>&1
+	grep -q "^SCAN SHIFT FAIL: 1 of 2 chains" $(CHECKS_BUILD)/scan_damaged.log
+	scripts/scan_shift/scan_shift.sh $(CHECKS_BUILD)/scan_top ulta_top 12 $(TOP_FINAL)/6_final.v $(SITE_RESULTS)/6_final.v
+	@echo "scan-shift: partition passes, damaged partition fails, top passes"
+
+# ----------------------------------------------------------------------------
+# Early checks of the top, before the partition is routed
+# ----------------------------------------------------------------------------
+
+# The top synthesized with the partition as a black box, for signoff --early
+# where no partition views exist yet (CI)
+EARLY_BUILD   := build/ulta_top_early
+EARLY_RESULTS := $(EARLY_BUILD)/results/ihp-sg13g2/ulta_top/base
+EARLY_SRAM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+.PHONY: top-early
+top-early:
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/ulta_top/config.mk \
+	  WORK_HOME=$(CURDIR)/$(EARLY_BUILD) NUM_CORES=$(NUM_CORES) SYNTH_BLACKBOXES=ulta_site \
+	  ADDITIONAL_LEFS="$(EARLY_SRAM)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(EARLY_SRAM)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(CURDIR)/views/rxphy_x4/rxphy_x4.lef" \
+	  ADDITIONAL_SLOW_LIBS="$(EARLY_SRAM)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib $(EARLY_SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib $(CURDIR)/views/rxphy_x4/rxphy_x4_slow_1p08V_125C.lib" \
+	  ADDITIONAL_FAST_LIBS="$(EARLY_SRAM)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib $(EARLY_SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib $(CURDIR)/views/rxphy_x4/rxphy_x4_fast_1p32V_m40C.lib" \
+	  ADDITIONAL_GDS= do-yosys-canonicalize do-yosys
+	$(SIGNOFF) run signoff/ulta_top.toml --early $(EARLY_RESULTS)/1_2_yosys.v -j $(NUM_CORES) --out $(CI_OUT)/top_early

@@ -69,10 +69,12 @@
     "plusargs": [
       "+test=workload",
       "+test=crc",
+      "+test=queue",
       "+test=lane_loss",
       "+test=edge",
       "+test=limits",
       "+test=noise",
+      "+test=threshold",
       "+test=core_reset",
       "+test=axi_reset"
     ]
