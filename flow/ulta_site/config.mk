@@ -90,6 +90,10 @@ export CTS_BUF_DISTANCE  = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SITE_FLOW)/post_cts.tcl
 
+# Sign-off's extraction loaded the SRAM outputs 8% over the flow's estimate,
+# one pin beyond the macro's 64 fF limit, so repair keeps 20% in hand
+export CAP_MARGIN = 20
+
 # Sign-off's own extraction read 20 ps less hold slack at the SRAM inputs
 # than the flow's estimate at the fast corner
 export HOLD_SLACK_MARGIN  = 0.08
