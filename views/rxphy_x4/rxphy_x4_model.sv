@@ -17,6 +17,9 @@ module rxphy_x4 (
   input  logic [3:0]  rx_n
 );
 
+  // Lane words come from the testbench through the package
+  import rxphy_lanes_pkg::*;
+
   // Lane registers
   for (genvar i = 0; i < 4; i++) begin : g_lane
     logic lane_on;
@@ -24,16 +27,16 @@ module rxphy_x4 (
     assign lane_on = ctl[5*i] & ~ctl[5*i+1];
 
     always_ff @(posedge clk) begin
-      rxd[16*i +: 16] <= rxphy_lanes_pkg::lane_data[i];
-      rxk[2*i +: 2]   <= rxphy_lanes_pkg::lane_k[i];
-      rxv[i]          <= rxphy_lanes_pkg::lane_valid[i] & lane_on;
-      rxe[i]          <= rxphy_lanes_pkg::lane_err[i];
+      rxd[16*i +: 16] <= lane_data[i];
+      rxk[2*i +: 2]   <= lane_k[i];
+      rxv[i]          <= lane_valid[i] & lane_on;
+      rxe[i]          <= lane_err[i];
     end
   end
 
   // Control as seen by the PHY
   always_ff @(posedge clk) begin
-    rxphy_lanes_pkg::ctl_seen <= ctl;
+    ctl_seen <= ctl;
   end
 
 endmodule
