@@ -17,6 +17,7 @@ Run     Level       Stage reached    WNS (ns)   TNS (ns)  Hold (ns)   Overflow  
 C1      ulta_top    synthesis        -          -         -           -          -           794,641       corr_lanes.rst
 S1      ulta_site   sign-off         +0.373     0         -0.012      0          0           226,336       s1_partition_first_route.rst
 S3      ulta_site   sign-off         +0.362     0         +0.068      0          0           227,208       s3_partition_signoff.rst
+S4      ulta_site   PASS             +0.308     0         +0.055      0          0           227,633       s4_partition_signoff.rst
 T1      ulta_top    placement        +0.111     0         -0.658 (1)  -          -           297,594       t1_top_first_place.rst
 ======  ==========  ===============  =========  ========  ==========  =========  ==========  ============  ===============================
 
