@@ -2,9 +2,9 @@
 # ulta_top_func.sdc: functional mode constraints of ulta_top
 # ============================================================================
 
-# ============================================================================
+# ----------------------------------------------------------------------------
 # Clocks
-# ============================================================================
+# ----------------------------------------------------------------------------
 
 create_clock -name clk_core -period 8.138 [get_ports clk_core]
 create_clock -name clk_axi -period 16.276 [get_ports clk_axi]
@@ -18,18 +18,18 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# ============================================================================
+# ----------------------------------------------------------------------------
 # Mode
-# ============================================================================
+# ----------------------------------------------------------------------------
 
 # Scan enable held low in functional mode
 set_case_analysis 0 [get_ports scan_en]
 # Scan mode held low: the reset synchronizers are in the path
 set_case_analysis 0 [get_ports scan_mode]
 
-# ============================================================================
+# ----------------------------------------------------------------------------
 # Port environment
-# ============================================================================
+# ----------------------------------------------------------------------------
 
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_inputs]
@@ -39,27 +39,34 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk_core]
 set axi_edge  [at_mean_arrival clk_axi]
 
-# ============================================================================
+# ----------------------------------------------------------------------------
 # clk_core interfaces
-# ============================================================================
+# ----------------------------------------------------------------------------
 
 # Aligned sample bus
 set_output_delay {*}$core_edge -max 3.3 [get_ports sb_*]
 set_output_delay {*}$core_edge -min 0.0 [get_ports sb_*]
 
 # Scan ports, 40% of the period
-set_input_delay  {*}$core_edge -max 3.256 [get_ports {scan_en scan_mode scan_in*}]
-set_input_delay  {*}$core_edge -min 0.0   [get_ports {scan_en scan_mode scan_in*}]
-set_output_delay {*}$core_edge -max 3.256 [get_ports scan_out*]
-set_output_delay {*}$core_edge -min 0.0   [get_ports scan_out*]
+# Chains 0 to 10 shift on clk_core, chain 11 on clk_axi.
+set core_scan_in  {scan_en scan_mode}
+set core_scan_out {}
+for {set chain 0} {$chain <= 10} {incr chain} {
+  lappend core_scan_in  "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay  {*}$core_edge -max 3.256 [get_ports $core_scan_in]
+set_input_delay  {*}$core_edge -min 0.0   [get_ports $core_scan_in]
+set_output_delay {*}$core_edge -max 3.256 [get_ports $core_scan_out]
+set_output_delay {*}$core_edge -min 0.0   [get_ports $core_scan_out]
 
 # Receive PHY
 # The parallel port is timed by the PHY's Liberty arcs at its clk pin, and
 # rx_p and rx_n are analog pins that reach no register.
 
-# ============================================================================
+# ----------------------------------------------------------------------------
 # clk_axi interface
-# ============================================================================
+# ----------------------------------------------------------------------------
 
 set axi_inputs  [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid
                             s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
@@ -70,9 +77,15 @@ set_input_delay  {*}$axi_edge -min 0.0 $axi_inputs
 set_output_delay {*}$axi_edge -max 8.9 $axi_outputs
 set_output_delay {*}$axi_edge -min 0.0 $axi_outputs
 
-# ============================================================================
+# Scan chain 11, 40% of the period
+set_input_delay  {*}$axi_edge -max 6.510 [get_ports {scan_in[11]}]
+set_input_delay  {*}$axi_edge -min 0.0   [get_ports {scan_in[11]}]
+set_output_delay {*}$axi_edge -max 6.510 [get_ports {scan_out[11]}]
+set_output_delay {*}$axi_edge -min 0.0   [get_ports {scan_out[11]}]
+
+# ----------------------------------------------------------------------------
 # Asynchronous paths
-# ============================================================================
+# ----------------------------------------------------------------------------
 
 # Both resets assert asynchronously and are released through a reset
 # synchronizer in each domain, so only their wire to the synchronizers and

@@ -2,9 +2,9 @@
 # ulta_top_shift.sdc: scan shift mode constraints of ulta_top
 # ============================================================================
 
-# ============================================================================
+# ----------------------------------------------------------------------------
 # Clocks
-# ============================================================================
+# ----------------------------------------------------------------------------
 
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
 create_clock -name clk_axi -period 40.0 [get_ports clk_axi]
@@ -18,18 +18,19 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# ============================================================================
+# ----------------------------------------------------------------------------
 # Mode
-# ============================================================================
+# ----------------------------------------------------------------------------
 
 # Scan enable held high: every register shifts its chain
 set_case_analysis 1 [get_ports scan_en]
-# Scan mode held high: the reset synchronizers and clock gates are bypassed
+# Scan mode held high: the reset synchronizers are bypassed and the clock
+# gates held open
 set_case_analysis 1 [get_ports scan_mode]
 
-# ============================================================================
+# ----------------------------------------------------------------------------
 # Port environment
-# ============================================================================
+# ----------------------------------------------------------------------------
 
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_inputs]
@@ -39,33 +40,40 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk_core]
 set axi_edge  [at_mean_arrival clk_axi]
 
-# ============================================================================
-# clk_core ports, 40% of the period
-# ============================================================================
+# ----------------------------------------------------------------------------
+# clk_core ports and scan chains 0 to 10, 40% of the period
+# ----------------------------------------------------------------------------
 
-set core_inputs  [get_ports {scan_en scan_mode scan_in*}]
-set core_outputs [get_ports {sb_* scan_out*}]
+# Chains 0 to 10 shift on clk_core, chain 11 on clk_axi.
+set core_scan_in  {scan_en scan_mode}
+set core_scan_out {}
+for {set chain 0} {$chain <= 10} {incr chain} {
+  lappend core_scan_in  "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_inputs  [get_ports $core_scan_in]
+set core_outputs [get_ports [concat sb_* $core_scan_out]]
 set_input_delay  {*}$core_edge -max 16.0 $core_inputs
 set_input_delay  {*}$core_edge -min 0.0  $core_inputs
 set_output_delay {*}$core_edge -max 16.0 $core_outputs
 set_output_delay {*}$core_edge -min 0.0  $core_outputs
 
-# ============================================================================
-# clk_axi ports, 40% of the period
-# ============================================================================
+# ----------------------------------------------------------------------------
+# clk_axi ports and scan chain 11, 40% of the period
+# ----------------------------------------------------------------------------
 
 set axi_inputs  [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid
-                            s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
+                            s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready scan_in[11]}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid
-                            s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid}]
+                            s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid scan_out[11]}]
 set_input_delay  {*}$axi_edge -max 16.0 $axi_inputs
 set_input_delay  {*}$axi_edge -min 0.0  $axi_inputs
 set_output_delay {*}$axi_edge -max 16.0 $axi_outputs
 set_output_delay {*}$axi_edge -min 0.0  $axi_outputs
 
-# ============================================================================
+# ----------------------------------------------------------------------------
 # Asynchronous paths
-# ============================================================================
+# ----------------------------------------------------------------------------
 
 # scan_mode bypasses the reset synchronizers, so both resets reach the
 # registers directly. They stay asynchronous and only their wire is bounded,

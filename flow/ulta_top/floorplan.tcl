@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl: macro placement, keep-outs and fence of ulta_top
+# floorplan.tcl: macros, fence and serial pins of ulta_top
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -25,12 +25,11 @@ proc find_instance {name} {
 set core_left   [um [$core xMin]]
 set core_bottom [um [$core yMin]]
 set core_right  [um [$core xMax]]
-set core_top    [um [$core yMax]]
 set die_centre  [expr {[um [expr {[$die xMin] + [$die xMax]}]] / 2.0}]
 
-# ============================================================================
+# ----------------------------------------------------------------------------
 # Partitions
-# ============================================================================
+# ----------------------------------------------------------------------------
 
 # Two columns of two, the right column mirrored so that every partition's
 # pins face the central column.
@@ -55,9 +54,9 @@ if {$central_right - $central_left < 760.0} {
   error "floorplan: central column is [expr {$central_right - $central_left}] um, the PHY and its halo need 760 um"
 }
 
-# ============================================================================
+# ----------------------------------------------------------------------------
 # Receive PHY
-# ============================================================================
+# ----------------------------------------------------------------------------
 
 # The PHY abuts the middle of the south edge, serial pins down. It lies
 # partly below the core, where place_macro refuses it, so it is placed in
@@ -73,9 +72,9 @@ $phy setPlacementStatus FIRM
 
 set phy_top [expr {$phy_y + $phy_height}]
 
-# ============================================================================
+# ----------------------------------------------------------------------------
 # Capture SRAMs
-# ============================================================================
+# ----------------------------------------------------------------------------
 
 # A stack in the central column below the north band of the sample bus, each
 # SRAM with its pins down onto its own channel of capture and read flops.
@@ -101,9 +100,9 @@ foreach name $srams {
   set sram_y [expr {$sram_y - $sram_height - $sram_channel}]
 }
 
-# ============================================================================
+# ----------------------------------------------------------------------------
 # PHY interface fence
-# ============================================================================
+# ----------------------------------------------------------------------------
 
 # The registers on the PHY's parallel port sit in a band 30 to 130 um north
 # of the PHY, spanning its north pins and 40 um either side, on whole rows.
@@ -142,9 +141,9 @@ if {$fenced == 0} {
 }
 puts "floorplan: $fenced PHY interface cells fenced"
 
-# ============================================================================
+# ----------------------------------------------------------------------------
 # Serial pins
-# ============================================================================
+# ----------------------------------------------------------------------------
 
 # rx_p and rx_n lie on the PHY's own serial pins at the south edge.
 foreach bterm [$block getBTerms] {

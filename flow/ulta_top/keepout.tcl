@@ -1,36 +1,39 @@
 # ============================================================================
-# keepout.tcl: placement keep-outs around the macros of ulta_top
+# keepout.tcl: rows cut around the macros of ulta_top
 # ============================================================================
 
-# Each keep-out is a ring of strips beside its macro, never over it: the
-# placers count a blockage over a macro twice (MPL-0065, GPL-0304).
-set block [ord::get_db_block]
-
-proc keep_out {inst width} {
-  set box    [$inst getBBox]
-  set die    [[ord::get_db_block] getDieArea]
-  set left   [ord::dbu_to_microns [$box xMin]]
-  set bottom [ord::dbu_to_microns [$box yMin]]
-  set right  [ord::dbu_to_microns [$box xMax]]
-  set top    [ord::dbu_to_microns [$box yMax]]
-  set low    [expr {max($bottom - $width, [ord::dbu_to_microns [$die yMin]])}]
-  set high   [expr {$top + $width}]
-  create_blockage -region [list [expr {$left - $width}] $low $left $high]
-  create_blockage -region [list $right $low [expr {$right + $width}] $high]
-  create_blockage -region [list $left $top $right $high]
-  if {$low < $bottom} {
-    create_blockage -region [list $left $low $right $bottom]
-  }
-}
+# Keep-outs are made by cutting rows, not by placement blockages: the global
+# placer counts every blockage into the PHY interface fence and diverges
+# (GPL-0305).
+cut_rows -halo_width_x 2.0 -halo_width_y 2.0
 
 # PHY halo
-# No cell within 30 um of the PHY. Its south side is the die edge.
-keep_out [$block findInst u_phy] 30.0
-
-# Partitions and SRAMs
-# 2 um keeps cells off the macro edges.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [$inst getName] ne "u_phy"} {
-    keep_out $inst 2.0
+# No row, so no cell of any kind, within 30 um of the PHY.
+set block [ord::get_db_block]
+set halo  [ord::microns_to_dbu 30.0]
+set box   [[$block findInst u_phy] getBBox]
+set left  [expr {[$box xMin] - $halo}]
+set right [expr {[$box xMax] + $halo}]
+set top   [expr {[$box yMax] + $halo}]
+foreach row [$block getRows] {
+  set bounds [$row getBBox]
+  if {[$bounds yMin] >= $top || [$bounds xMax] <= $left || [$bounds xMin] >= $right} {
+    continue
+  }
+  set site   [$row getSite]
+  set width  [$site getWidth]
+  lassign [$row getOrigin] x y
+  set orient [$row getOrient]
+  set name   [$row getName]
+  set west   [expr {max(0, ($left - $x) / $width)}]
+  set east   [expr {($right - $x + $width - 1) / $width}]
+  set count  [$row getSiteCount]
+  odb::dbRow_destroy $row
+  if {$west > 0} {
+    odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west $width
+  }
+  if {$east < $count} {
+    odb::dbRow_create $block ${name}_east $site [expr {$x + $east * $width}] $y $orient HORIZONTAL \
+      [expr {$count - $east}] $width
   }
 }

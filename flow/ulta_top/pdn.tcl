@@ -1,5 +1,5 @@
 # ============================================================================
-# pdn.tcl: power grid and VDDA straps of ulta_top
+# pdn.tcl: power grid of ulta_top
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -7,10 +7,6 @@ set phy   [$block findInst u_phy]
 
 proc um {dbu} {
   return [ord::dbu_to_microns $dbu]
-}
-
-proc dbu {microns} {
-  return [ord::microns_to_dbu $microns]
 }
 
 # Global connections
@@ -24,9 +20,9 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# ============================================================================
+# ----------------------------------------------------------------------------
 # Core grid
-# ============================================================================
+# ----------------------------------------------------------------------------
 
 # TopMetal2 pairs run 80 um apart, phased so that four of them lie on the
 # PHY's VDD and VSS pins (VDD at the lowest one). The offset gives a
@@ -54,9 +50,9 @@ add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -spacing 30.0 -pitc
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
-# ============================================================================
+# ----------------------------------------------------------------------------
 # Macro grids
-# ============================================================================
+# ----------------------------------------------------------------------------
 
 # Partitions: their TopMetal1 supply pins join the TopMetal2 straps above.
 define_pdn_grid -name partition -macro -cells ulta_site -grid_over_pg_pins

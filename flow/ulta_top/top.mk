@@ -1,26 +1,169 @@
 # ============================================================================
-# top.mk: ulta_top level targets through ORFS
+# top.mk: ulta_top level stages through ORFS
 # ============================================================================
 
-TOP_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-TOP_BUILD  = $(TOP_ROOT)/build/ulta_top
-TOP_ORFS   = $(MAKE) -C $(FLOW_HOME) \
-               DESIGN_CONFIG=$(TOP_ROOT)/flow/ulta_top/config.mk \
-               WORK_HOME=$(TOP_BUILD) \
-               NUM_CORES=4
-TOP_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/ulta_top/base
+# Included from the main Makefile, or run alone with make -f. Each stage
+# reruns when the content of its inputs changes: a stage's hash file keeps
+# its date while that content stays the same, and the ORFS steps run by
+# their do- targets, so no ORFS file date decides anything.
 
-.PHONY: top-synth top-floorplan top-place top-check
+TOP_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_HOME   ?= /opt/orfs/flow
+TOP_BUILD   := $(TOP_ROOT)/build/ulta_top
+TOP_RESULTS := $(TOP_BUILD)/results/ihp-sg13g2/ulta_top/base
+TOP_FLOW    := $(TOP_ROOT)/flow/ulta_top
+TOP_CONFIG  := $(TOP_FLOW)/config.mk
+TOP_SDC     := $(TOP_ROOT)/constraints/ulta_top_func.sdc
+TOP_THREADS := 8
 
-top-synth:
-	$(TOP_ORFS) synth
+# Partition views and layout
+SITE_LEF      ?= $(TOP_ROOT)/build/ulta_site/views/ulta_site.lef
+SITE_SLOW_LIB ?= $(TOP_ROOT)/build/ulta_site/views/ulta_site_slow.lib
+SITE_FAST_LIB ?= $(TOP_ROOT)/build/ulta_site/views/ulta_site_fast.lib
+SITE_GDS      ?= $(TOP_ROOT)/build/ulta_site/results/ihp-sg13g2/ulta_site/base/6_final.gds
 
-top-floorplan: top-synth
-	$(TOP_ORFS) floorplan
+# Other macro views
+TOP_SRAM  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_VIEWS := $(TOP_ROOT)/views/rxphy_x4/rxphy_x4.lef \
+             $(TOP_ROOT)/views/rxphy_x4/rxphy_x4_slow_1p08V_125C.lib \
+             $(TOP_ROOT)/views/rxphy_x4/rxphy_x4_fast_1p32V_m40C.lib \
+             $(TOP_SRAM)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+             $(TOP_SRAM)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+             $(TOP_SRAM)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+             $(SITE_LEF) $(SITE_SLOW_LIB) $(SITE_FAST_LIB)
+TOP_GDS   := $(TOP_SRAM)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds $(SITE_GDS)
 
-top-place: top-floorplan
-	$(TOP_ORFS) place
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+             DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) NUM_CORES=$(TOP_THREADS) \
+             SITE_LEF=$(SITE_LEF) SITE_SLOW_LIB=$(SITE_SLOW_LIB) SITE_FAST_LIB=$(SITE_FAST_LIB) \
+             SITE_GDS=$(SITE_GDS)
 
-# Floorplan and scan targets on the placed top and, once built, the partition
-top-check: top-place
-	cd $(TOP_ROOT) && openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl
+# Hooks by the stage that reads them
+TOP_FLOORPLAN_HOOKS := $(addprefix $(TOP_FLOW)/,scan_replace.tcl make_tracks.tcl fastroute.tcl \
+                         floorplan.tcl keepout.tcl pins.tcl pdn.tcl post_pdn.tcl)
+TOP_PLACE_HOOKS     := $(addprefix $(TOP_FLOW)/,pre_place.tcl scan_stitch.tcl)
+TOP_CTS_HOOKS       := $(TOP_FLOW)/post_cts.tcl
+TOP_ROUTE_HOOKS     := $(TOP_FLOW)/pre_global_route.tcl
+
+# Keeps a hash file, and so its date, while its content stays the same
+define top_hash
+	@cmp -s $@.tmp $@ && rm -f $@.tmp || mv -f $@.tmp $@
+endef
+
+.PHONY: FORCE top-synth top-floorplan top-place top-cts top-grt top-route top-gds \
+        top-place-report top-check top-check-route top-check-case
+FORCE:
+
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/6_final.odb
+top-gds: $(TOP_RESULTS)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# Synthesis, with the partition as a black box from its Liberty view
+$(TOP_BUILD)/synth.sha256: FORCE
+	@mkdir -p $(@D)
+	@files=$$($(TOP_ORFS) -s print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: *//p'); \
+	test -n "$$files" || { echo "ulta_top: no RTL files"; exit 1; }; \
+	sha256sum $$files $(TOP_CONFIG) $(TOP_SDC) $(SITE_SLOW_LIB) | sed 's| $(TOP_ROOT)/| |' \
+	  | sha256sum > $@.tmp
+	$(top_hash)
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_BUILD)/synth.sha256
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# Scan flip-flops, floorplan, macros, rows, grid and pins
+$(TOP_BUILD)/floorplan.sha256: $(TOP_BUILD)/synth.sha256 FORCE
+	@sha256sum $< $(TOP_FLOORPLAN_HOOKS) $(TOP_VIEWS) | sed 's| $(TOP_ROOT)/| |' | sha256sum > $@.tmp
+	$(top_hash)
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/floorplan.sha256 | $(TOP_RESULTS)/1_synth.odb
+	$(TOP_ORFS) clean_floorplan
+	$(TOP_ORFS) do-floorplan
+
+# Placement and scan stitching
+$(TOP_BUILD)/place.sha256: $(TOP_BUILD)/floorplan.sha256 FORCE
+	@sha256sum $< $(TOP_PLACE_HOOKS) | sed 's| $(TOP_ROOT)/| |' | sha256sum > $@.tmp
+	$(top_hash)
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_BUILD)/place.sha256 | $(TOP_RESULTS)/2_floorplan.odb
+	$(TOP_ORFS) clean_place
+	$(TOP_ORFS) do-place
+
+# Clock tree and its repair
+$(TOP_BUILD)/cts.sha256: $(TOP_BUILD)/place.sha256 FORCE
+	@sha256sum $< $(TOP_CTS_HOOKS) | sed 's| $(TOP_ROOT)/| |' | sha256sum > $@.tmp
+	$(top_hash)
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/cts.sha256 | $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) clean_cts
+	$(TOP_ORFS) do-cts
+
+# Global routing, where the run is judged before detailed routing
+$(TOP_BUILD)/grt.sha256: $(TOP_BUILD)/cts.sha256 FORCE
+	@sha256sum $< $(TOP_ROUTE_HOOKS) | sed 's| $(TOP_ROOT)/| |' | sha256sum > $@.tmp
+	$(top_hash)
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/grt.sha256 | $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) clean_route
+	$(TOP_ORFS) do-5_1_grt
+
+# Detailed routing, antenna repair, fill cells and the final database
+$(TOP_BUILD)/route.sha256: $(TOP_BUILD)/grt.sha256 FORCE
+	@sha256sum $< | sha256sum > $@.tmp
+	$(top_hash)
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_BUILD)/route.sha256 | $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) clean_finish
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+
+# Layout with the SRAMs' and the partition's cells merged in
+$(TOP_BUILD)/gds.sha256: $(TOP_BUILD)/route.sha256 FORCE
+	@sha256sum $< $(TOP_GDS) | sed 's| $(TOP_ROOT)/| |' | sha256sum > $@.tmp
+	$(top_hash)
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_BUILD)/gds.sha256 | $(TOP_RESULTS)/6_final.odb
+	$(TOP_ORFS) do-gds
+
+# ----------------------------------------------------------------------------
+# Reports and checks
+# ----------------------------------------------------------------------------
+
+# Cells, area and slow-corner timing of the placed top, PHY port apart
+top-place-report: $(TOP_RESULTS)/3_place.odb
+	cd $(TOP_ROOT) && TOP_RESULTS=$(TOP_RESULTS) ULTA_TOP_SDC=$(TOP_SDC) \
+	  ADDITIONAL_SLOW_LIBS="$$($(TOP_ORFS) -s print-ADDITIONAL_SLOW_LIBS | sed -n 's/^ADDITIONAL_SLOW_LIBS: *//p')" \
+	  openroad -no_init -exit -threads $(TOP_THREADS) $(TOP_FLOW)/report_place.tcl \
+	  | tee $(TOP_BUILD)/report_place.log
+
+# Floorplan and scan targets on the placed and on the routed top
+top-check: $(TOP_RESULTS)/3_place.odb
+	cd $(TOP_ROOT) && TOP_ODB=$(TOP_RESULTS)/3_place.odb \
+	  openroad -no_init -exit -threads $(TOP_THREADS) scripts/check_floorplan.tcl
+
+top-check-route: $(TOP_RESULTS)/6_final.odb
+	cd $(TOP_ROOT) && TOP_ODB=$(TOP_RESULTS)/6_final.odb \
+	  openroad -no_init -exit -threads $(TOP_THREADS) scripts/check_floorplan.tcl
+
+# The damaged floorplan must fail, on its unmirrored partition, its wide
+# channel, its cell in the PHY halo and its bus pin on the west edge
+TOP_DAMAGED := $(TOP_ROOT)/tests/cases/top_floorplan_damaged
+top-check-case:
+	@mkdir -p $(TOP_BUILD)
+	cd $(TOP_ROOT) && ! env TOP_DEF=$(TOP_DAMAGED)/ulta_top.def SITE_ODB=$(TOP_DAMAGED)/absent.odb \
+	  TOP_LEFS="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	            $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	            $(TOP_SRAM)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+	            views/rxphy_x4/rxphy_x4.lef $(TOP_DAMAGED)/ulta_site.lef" \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(TOP_BUILD)/check_damaged.log
+	grep -q "FAIL  u_site2 orientation R0, expected MY" $(TOP_BUILD)/check_damaged.log
+	grep -q "FAIL  left channel 79.98 um, at most 50" $(TOP_BUILD)/check_damaged.log
+	grep -q "FAIL  no cell within 30 um of u_phy (1 found" $(TOP_BUILD)/check_damaged.log
+	grep -q "sb_data\[5\]" $(TOP_BUILD)/check_damaged.log

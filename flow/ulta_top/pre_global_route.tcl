@@ -1,0 +1,71 @@
+# ============================================================================
+# pre_global_route.tcl: routing capacity and partition-edge diodes
+# ============================================================================
+
+# Per-layer capacity
+# Set here and not in fastroute.tcl, because the placer would inflate cells
+# by the same figures. Metal2 keeps more than in the partition, since the
+# PHY's parallel pins leave on it through a row of routing cells that the
+# PHY half covers.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+
+# Overflow left in that row is reported, and detailed routing then settles
+# it on the real tracks above the PHY's edge. Every later incremental call
+# of the stage would stop on the same overflow (GRT-0116, GRT-0232), so
+# each call allows it. Timing is repaired after the tree only, and antennas
+# after detailed routing, whose repair reroutes on the real tracks.
+set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
+set ::env(MAX_REPAIR_ANTENNAS_ITER_GRT) ""
+if {[info commands ::ulta_global_route] eq ""} {
+  rename ::global_route ::ulta_global_route
+  proc ::global_route {args} {
+    if {"-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::ulta_global_route {*}$args
+  }
+}
+
+# Partition-edge diodes
+# The partition's abstract carries no antenna figures, so a net across its
+# edge can break the antenna rule inside the merged layout while
+# check_antennas passes. A diode goes beside each partition input and
+# beside each gate that a partition output drives.
+set block [ord::get_db_block]
+set ::diode [[ord::get_db] findMaster sg13g2_antennanp]
+set ::count 0
+proc add_diode {net x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] $::diode "partition_diode_$::count"]
+  incr ::count
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ulta_site"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] - x y
+      add_diode $net $x $y
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && ![[$load getInst] isBlock]} {
+        lassign [[$load getInst] getLocation] x y
+        add_diode $net $x $y
+      }
+    }
+  }
+}
+puts "pre_global_route: $::count diodes at the partitions' edges"
+global_connect
+detailed_placement

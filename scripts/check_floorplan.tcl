@@ -1,0 +1,466 @@
+# ============================================================================
+# check_floorplan.tcl: placed levels against the floorplan and scan targets
+# ============================================================================
+
+# Run from the project's root: openroad -no_init -exit scripts/check_floorplan.tcl
+# TOP_ODB, or TOP_DEF with TOP_LEFS, names the placed top; SITE_ODB and
+# SITE_FLOORPLAN_ODB the partition. Any failed item makes the exit status 1.
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set top_results  build/ulta_top/results/ihp-sg13g2/ulta_top/base
+set site_results build/ulta_site/results/ihp-sg13g2/ulta_site/base
+set top_odb      [setting TOP_ODB $top_results/3_place.odb]
+set site_odb     [setting SITE_ODB $site_results/3_place.odb]
+set site_start   [setting SITE_FLOORPLAN_ODB $site_results/2_floorplan.odb]
+set failures 0
+
+proc check {ok message} {
+  if {$ok} {
+    puts "pass  $message"
+  } else {
+    puts "FAIL  $message"
+    incr ::failures
+  }
+}
+
+proc um {dbu} {
+  return [format %.2f [ord::dbu_to_microns $dbu]]
+}
+
+proc box_of {object} {
+  set box [$object getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc rect_of {rect} {
+  return [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+}
+
+proc pin_box {bterm} {
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lindex $boxes 0]
+}
+
+proc std_cell_area {block} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  return $area
+}
+
+proc macro_area {block} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  return $area
+}
+
+# Flow setting from a config.mk
+proc flow_setting {file name} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line "^export +$name +\\??= *(\\S+)" $text -> value]} {
+    return ""
+  }
+  return $value
+}
+
+# The cell or port that continues a scan chain from a net: a scan input
+# (SCD), reached directly or through buffers, or the chain's scan-out port.
+proc chain_next {net port} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        lappend found port
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin  [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        lappend found $inst
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL"} {
+          lappend pending $out
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The partition scan input that a top-level scan port reaches, through
+# port buffers: {instance pin}, or empty
+proc partition_entry {net} {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$master eq "ulta_site"} {
+        return [list $inst [[$iterm getMTerm] getName]]
+      }
+      if {[string match {sg13g2_buf_*} $master]} {
+        lappend pending [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# Flip-flops on the chain from port_in to port_out, or an error text
+proc chain_length {block port_in port_out} {
+  set net [[$block findBTerm $port_in] getNet]
+  set count 0
+  while {1} {
+    set next [chain_next $net $port_out]
+    if {[llength $next] != 1} {
+      return "[llength $next] successors after $count flip-flops"
+    }
+    if {$next eq "port"} {
+      return $count
+    }
+    incr count
+    set net [[$next findITerm Q] getNet]
+    if {$net eq "NULL" || $count > 100000} {
+      return "chain broken at [$next getName]"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+if {[info exists ::env(TOP_DEF)]} {
+  foreach lef $::env(TOP_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(TOP_DEF)
+  set top_name $::env(TOP_DEF)
+} elseif {[file exists $top_odb]} {
+  read_db $top_odb
+  set top_name $top_odb
+} else {
+  puts "FAIL  top: no placed database at $top_odb"
+  exit 1
+}
+puts "top: $top_name"
+set block [ord::get_db_block]
+lassign [rect_of [$block getDieArea]] die_left die_bottom die_right die_top
+set core [$block getCoreArea]
+
+proc instance {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    check 0 "instance $name exists"
+  }
+  return $inst
+}
+
+# Partitions
+# Left column R0, right column MY, two a column with a channel of 50 um at
+# most, and the central column between them.
+set orient {u_site0 R0 u_site1 R0 u_site2 MY u_site3 MY}
+foreach {name expected} $orient {
+  set inst [instance $name]
+  check [expr {[$inst getOrient] eq $expected}] "$name orientation [$inst getOrient], expected $expected"
+}
+lassign [box_of [instance u_site0]] s0_left s0_bottom s0_right s0_top
+lassign [box_of [instance u_site1]] s1_left s1_bottom s1_right s1_top
+lassign [box_of [instance u_site2]] s2_left s2_bottom s2_right s2_top
+lassign [box_of [instance u_site3]] s3_left s3_bottom s3_right s3_top
+check [expr {$s0_left == $s1_left && $s1_bottom > $s0_top}] "u_site1 stands above u_site0"
+check [expr {$s2_left == $s3_left && $s3_bottom > $s2_top}] "u_site3 stands above u_site2"
+check [expr {$s2_left > $s0_right}] "u_site2 and u_site3 form the right column"
+set left_channel  [expr {$s1_bottom - $s0_top}]
+set right_channel [expr {$s3_bottom - $s2_top}]
+check [expr {$left_channel <= [ord::microns_to_dbu 50.0]}] "left channel [um $left_channel] um, at most 50"
+check [expr {$right_channel <= [ord::microns_to_dbu 50.0]}] "right channel [um $right_channel] um, at most 50"
+set central_left  $s0_right
+set central_right $s2_left
+set central [expr {$central_right - $central_left}]
+check [expr {abs($central - [ord::microns_to_dbu 800.0]) <= [ord::microns_to_dbu 40.0]}] \
+  "central column [um $central] um, about 800"
+set corridor [expr {[$core yMax] - max($s1_top, $s3_top)}]
+check [expr {$corridor >= [ord::microns_to_dbu 40.0]}] "north corridor [um $corridor] um, at least 40"
+
+# PHY
+# Abutting the middle of the south edge, R0, halo of 30 um free of cells.
+set phy [instance u_phy]
+lassign [box_of $phy] phy_left phy_bottom phy_right phy_top
+check [expr {[$phy getOrient] eq "R0"}] "u_phy orientation [$phy getOrient], expected R0"
+check [expr {$phy_bottom == $die_bottom}] "u_phy abuts the south edge"
+set offset [expr {($phy_left + $phy_right) / 2 - ($die_left + $die_right) / 2}]
+check [expr {abs($offset) <= [ord::microns_to_dbu 1.0]}] "u_phy centred on the south edge (off by [um $offset] um)"
+check [expr {$phy_left >= $central_left && $phy_right <= $central_right}] "u_phy lies under the central column"
+set halo [ord::microns_to_dbu 30.0]
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  lassign [box_of $inst] left bottom right top
+  if {$right > $phy_left - $halo && $left < $phy_right + $halo && $top > $phy_bottom - $halo && $bottom < $phy_top + $halo} {
+    lappend intruders [$inst getName]
+  }
+}
+check [expr {[llength $intruders] == 0}] "no cell within 30 um of u_phy ([llength $intruders] found[expr {[llength $intruders] ? ": [lindex $intruders 0]" : ""}])"
+set over {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set shape   [odb::dbShape]
+  set decoder [odb::dbWireShapeItr]
+  $decoder begin [$net getWire]
+  while {[$decoder next $shape]} {
+    if {[$shape xMax] > $phy_left && [$shape xMin] < $phy_right && [$shape yMax] > $phy_bottom && [$shape yMin] < $phy_top} {
+      lappend over [$net getName]
+      break
+    }
+  }
+}
+check [expr {[llength $over] == 0}] "no signal wire over u_phy ([llength $over] nets)"
+
+# PHY interface fence
+# Every cell of u_phy_if inside the band 30 to about 130 um north of the PHY.
+set fence [$block findRegion phy_interface]
+check [expr {$fence ne "NULL"}] "fence phy_interface exists"
+set fenced 0
+set outside {}
+foreach inst [$block getInsts] {
+  if {![string match "u_phy_if.*" [$inst getName]] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  incr fenced
+  lassign [box_of $inst] left bottom right top
+  if {$bottom < $phy_top + $halo || $top > $phy_top + [ord::microns_to_dbu 135.0] ||
+      $left < $phy_left - $halo || $right > $phy_right + $halo} {
+    lappend outside [$inst getName]
+  }
+}
+check [expr {$fenced > 0}] "PHY interface cells found ($fenced)"
+check [expr {[llength $outside] == 0}] "PHY interface cells in the band 30 to 135 um north of u_phy ([llength $outside] outside)"
+
+# Capture SRAMs
+set srams 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x32_c2_bm_bist"} {
+    continue
+  }
+  incr srams
+  lassign [box_of $inst] left bottom right top
+  check [expr {$left >= $central_left && $right <= $central_right && $bottom > $phy_top + $halo}] \
+    "[$inst getName] in the central column above the PHY"
+}
+check [expr {$srams == 4}] "four capture SRAMs ($srams)"
+
+# Pins
+# sb_* north over the central column; AXI4-Lite and clocks west in the left
+# channel; resets and scan west in the corridor; rx_p and rx_n south on the
+# PHY's own serial pins.
+set sides [dict create]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [pin_box $bterm]
+  if {$box eq ""} {
+    dict lappend sides "unplaced" $name
+    continue
+  }
+  lassign $box left bottom right top
+  set north [expr {$top == $die_top}]
+  set west  [expr {$left == $die_left}]
+  set south [expr {$bottom == $die_bottom}]
+  if {[string match sb_* $name]} {
+    set ok [expr {$north && $left >= $central_left && $right <= $central_right}]
+    set rule "north over the central column"
+  } elseif {$name in {rst_n s_axi_aresetn} || [string match scan_* $name]} {
+    set ok [expr {$west && $bottom >= max($s1_top, $s3_top)}]
+    set rule "west in the north corridor"
+  } elseif {[string match s_axi_* $name] || $name in {clk_core clk_axi}} {
+    set ok [expr {$west && $bottom >= $s0_top && $top <= $s1_bottom}]
+    set rule "west in the left channel"
+  } elseif {[regexp {^rx_[pn]} $name]} {
+    set ok 0
+    set mterm [[$phy getMaster] findMTerm $name]
+    if {$mterm ne "NULL" && $south} {
+      set pin [$mterm getBBox]
+      set pin_left  [expr {$phy_left + [$pin xMin]}]
+      set pin_right [expr {$phy_left + [$pin xMax]}]
+      set ok [expr {$left < $pin_right && $right > $pin_left}]
+    }
+    set rule "south on the PHY's serial pin"
+  } else {
+    set ok 0
+    set rule "no side rule"
+  }
+  if {!$ok} {
+    dict lappend sides $rule $name
+  }
+}
+check [expr {[dict size $sides] == 0}] "every pin on its side"
+dict for {rule names} $sides {
+  puts "      [llength $names] pins not $rule: [lrange $names 0 4]"
+}
+
+# Routing layers
+set top_layer [flow_setting flow/ulta_top/config.mk MAX_ROUTING_LAYER]
+check [expr {$top_layer eq "TopMetal1"}] "top routes signals up to TopMetal1 ($top_layer)"
+set high {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set shape   [odb::dbShape]
+  set decoder [odb::dbWireShapeItr]
+  $decoder begin [$net getWire]
+  while {[$decoder next $shape]} {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal2"} {
+      lappend high [$net getName]
+      break
+    }
+  }
+}
+check [expr {[llength $high] == 0}] "no top signal wire on TopMetal2 ([llength $high] nets)"
+
+# Utilisation
+set core_area [expr {double([$core dx]) * [$core dy]}]
+puts [format "      top: standard cells %.1f%% and macros %.1f%% of the core" \
+  [expr {100.0 * [std_cell_area $block] / $core_area}] [expr {100.0 * [macro_area $block] / $core_area}]]
+
+# Scan at the top
+# A chain through a partition passes its scan ports; the top's own chains
+# are traced flip-flop by flip-flop.
+set chains 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+    continue
+  }
+  incr chains
+  set port "scan_out\[$index\]"
+  set entry [partition_entry [$bterm getNet]]
+  if {$entry ne ""} {
+    lassign $entry inst pin
+    set exit [regsub {scan_in} $pin scan_out]
+    set next [chain_next [[$inst findITerm $exit] getNet] $port]
+    check [expr {$next eq "port"}] "chain $index passes [$inst getName] from $pin to $exit and on to $port"
+    continue
+  }
+  set length [chain_length $block "scan_in\[$index\]" $port]
+  if {[string is integer -strict $length]} {
+    check [expr {$length > 0 && $length <= 1000}] "top chain $index holds $length flip-flops, 1 to 1000"
+  } else {
+    check 0 "top chain $index stitched from scan_in to $port ($length)"
+  }
+}
+check [expr {$chains > 0}] "top scan ports found ($chains chains)"
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+
+if {![file exists $site_odb]} {
+  puts "partition: no placed database at $site_odb, so its items are not checked"
+} else {
+  puts "partition: $site_odb"
+  set site_db [odb::dbDatabase_create]
+  odb::read_db $site_db $site_odb
+  set site [[$site_db getChip] getBlock]
+  lassign [rect_of [$site getDieArea]] - - site_right -
+
+  # Pins on the edge that faces the central column
+  set off {}
+  foreach bterm [$site getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lassign [pin_box $bterm] left bottom right top
+    if {$right != $site_right} {
+      lappend off [$bterm getName]
+    }
+  }
+  check [expr {[llength $off] == 0}] "partition signal pins on its east edge ([llength $off] off it)"
+
+  # Layers
+  set site_layer [flow_setting flow/ulta_site/config.mk MAX_ROUTING_LAYER]
+  check [expr {$site_layer eq "Metal5"}] "partition routes signals up to Metal5 ($site_layer)"
+  set supply {}
+  foreach bterm [$site getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend supply [[$box getTechLayer] getName]
+        }
+      }
+    }
+  }
+  check [expr {[llength $supply] > 0 && [lsort -unique $supply] eq "TopMetal1"}] \
+    "partition supply pins on TopMetal1 ([lsort -unique $supply])"
+
+  # Starting utilisation
+  if {[file exists $site_start]} {
+    set start_db [odb::dbDatabase_create]
+    odb::read_db $start_db $site_start
+    set start [[$start_db getChip] getBlock]
+    set start_core [$start getCoreArea]
+    set utilisation [expr {100.0 * ([std_cell_area $start] + [macro_area $start]) / (double([$start_core dx]) * [$start_core dy])}]
+    check [expr {abs($utilisation - 54.0) <= 2.0}] [format "partition starting utilisation %.1f%%, 54%% planned" $utilisation]
+  } else {
+    check 0 "partition floorplan database at $site_start"
+  }
+
+  # Chains
+  set site_chains 0
+  foreach bterm [$site getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+      continue
+    }
+    incr site_chains
+    set length [chain_length $site "scan_in\[$index\]" "scan_out\[$index\]"]
+    check [expr {[string is integer -strict $length] && $length > 0 && $length <= 1000}] \
+      "partition chain $index holds $length flip-flops, 1 to 1000"
+  }
+  check [expr {$site_chains == 2}] "partition has two chains ($site_chains)"
+}
+
+puts "check_floorplan: $failures failed"
+if {$failures} {
+  exit 1
+}
