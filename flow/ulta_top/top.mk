@@ -122,7 +122,11 @@ $(TOP_BUILD)/route.sha256: $(TOP_BUILD)/grt.sha256 FORCE
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_BUILD)/route.sha256 | $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) clean_finish
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	rm -f $(TOP_RESULTS)/5_2_route.odb
+	# The flow's end check stops on the serial lane nets, which need no wire;
+	# post_detail_route.tcl saves the database only when they are all it finds
+	$(TOP_ORFS) do-5_2_route || test -f $(TOP_RESULTS)/5_2_route.odb
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
 
 # Layout with the SRAMs' and the partition's cells merged in
 $(TOP_BUILD)/gds.sha256: $(TOP_BUILD)/route.sha256 FORCE
