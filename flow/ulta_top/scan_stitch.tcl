@@ -242,5 +242,8 @@ foreach inst $::port_buffers {
   $inst setDoNotTouch 1
 }
 
-# The new buffers need their supply pins on the grid
+# The new buffers need their supply pins on the grid. The grid stage's
+# connection rules are not kept in the database, so they are given again.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect

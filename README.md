@@ -9,55 +9,81 @@ part with a cubic Farrow interpolator. The top level (`ulta_top`) drives the
 aligned samples of all four sites on a 128-bit bus, correlates sites 1 to 3
 against site 0 and updates their delays through a loop filter. An AXI4-Lite
 register file configures the block, and a receive PHY macro (`rxphy_x4`,
-views written here) sits at the south edge.
+whose views are written here) sits at the south edge.
 
-![ulta_site, run S1](runs/ulta_site_s1.png)
+![ulta_top, run T2](runs/ulta_top_t2.png)
 
-*The routed partition `ulta_site`, run S1 (877 x 733 um).*
+*The routed top, run T2 (2,574 x 1,671 um): four partitions, four capture
+SRAMs in the central column and the PHY (a black box, blank) at the south.*
 
-**Status: not signed off.** Figures below come from commit 2db2511 and
-the runs named; `runs/index.rst` lists every run.
+**Status: not signed off.** The partition `ulta_site` gives `SIGNOFF PASS`
+(run S4). The top `ulta_top` is routed and has a whole sign-off run with
+failures in grid, IR drop, parasitics, electrical rules, slack and clock slew
+(run T2), listed in `signoff/pending`. The design files and figures below are
+those of commit 41980ce and its successors up to this README's commit;
+`runs/index.rst` lists every run. RTL freeze is not declared yet (see below).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 8.138 ns, slack >= 0 | partition +0.373 ns (routed, sign-off); top +0.111 ns (placed, ideal clocks) | S1, T1 |
-| Hold at the fast corner | slack >= 0 | partition -0.012 ns (2 endpoints), top not yet routed | S1 |
-| AXI4-Lite clock | 16.276 ns | placed top met (crossings bounded at 8.138 ns) | T1 |
-| PHY port, 5.29 ns in and out | slack >= 0 | +2.111 ns in, +2.163 ns out (placed, ideal clocks) | T1 |
-| North sample bus, 3.3 ns | slack >= 0 | not yet measured after the clock tree | - |
+| Core clock, setup, slow corner with OCV | slack >= 0 | partition +0.308 ns; top -1.125 ns (15 endpoints, correlator) | S4, T2 |
+| Hold, fast corner | slack >= 0 | partition +0.055 ns; top -0.034 ns (5 capture SRAM inputs) | S4, T2 |
+| AXI4-Lite clock, 61.44 MHz | slack >= 0 | clk_axi paths +2.692 ns; crossing paths into the register file -0.869 ns against their 8.138 ns bound | T2 |
+| PHY port, 5.29 ns each way, flat with parasitics | slack >= 0 | +1.598 ns in, +0.880 ns out, hold +0.300 ns (slow) | T2, flat timing |
+| PHY clock pin against its interface flops | 100 ps | 51 ps slow, 26 ps fast | T2 |
+| North sample bus, 3.3 ns | slack >= 0 | not reported apart; the worst setup paths of T2 are elsewhere | T2 |
 | Latency beyond the programmed delay | <= 23 cycles, fixed | 22 cycles (9 in + 13 out), spread 0 | top bench |
 | Loop update overhead | <= 2,000 cycles | 26,624 - 25,344 = 1,280 cycles (one lane) | top bench |
-| Partition utilisation at start | 54% | 54% before scan, 58.2% with scan flip-flops (fixed for the next run) | S1 |
-| Channels between partitions | <= 50 um | 49.98 um | T1 |
-| PHY halo | no cell within 30 um | none | T1 |
-| Static IR drop, partition share | <= 1.0% | 0.117% | S1 |
-| Static IR drop, top share and VDDA | <= 2.0% each | not yet measured | - |
-| DRC and LVS | clean | partition clean; top not yet routed | S1 |
-| Cells, partition (estimate 16,000) | estimate | 12,300 after synthesis, 14,220 placed | S1 |
-| Cells, top's own (estimate 14,000) | estimate | 17,936 after synthesis with one MAC lane | C1 |
+| Partition starting utilisation | 54% | 54% with scan flip-flops counted (857 x 760 um core) | S4 |
+| Channels between partitions | <= 50 um | 49.98 um | T1, T2 |
+| PHY halo and routing over the PHY | none | no cell within 30 um, no signal wire over it | T2, keep-out check |
+| Static IR drop, partition share | <= 1.0% | 0.125% | S4 |
+| Static IR drop, top share | <= 2.0% | not counted: four scan buffers' supply pins on no net | T2 |
+| VDDA drop and strap current density | <= 2.0%, DC limit | 0.106%; 0.875 mA/um (5.5% of the limit) | T2, VDDA check |
+| DRC and LVS | clean | partition clean; top, see `runs/t2_top_route.rst` | S4, T2 |
+| Scan chains | <= 1,000 flip-flops | 12 chains: 8 x 787, 3 x 993, 92; all shift through | T2, scan shift |
+| Cells, partition (estimate 16,000) | estimate | 12,300 synthesized, 14,292 placed | S4 |
+| Cells, top's own (estimate 14,000) | estimate | 17,936 synthesized with one MAC lane | C1 |
 
 `CORR_LANES` is 1: of the accepted range, it brings the top's own cell
-count nearest to the estimate (run C1).
+count nearest to the estimate (run C1). The die is 2,574 x 1,671 um and the
+partition 877 x 782 um.
 
 ## Open items
 
-- The top level has not been through the clock tree, routing or sign-off.
-- The partition misses hold by 12 ps at two SRAM write enables and has no
-  buffer on its two `scan_out` ports (run S1; both fixed in the flow, not yet
-  rerun).
-- The top testbench catches 21 of 30 mutants (bar 26).
-- Flat timing across both levels, the VDDA drop and current density, and the
-  scan shift simulation have no results yet.
+- Top electrical rules, setup and hold: the flow repairs nothing after global
+  routing at the top, because every incremental global route stops on the
+  overflow in the row under the PHY's parallel pins. Long wires found there
+  stay unbuffered (run T2).
+- Top grid and IR drop: the scan port buffers had no supply connection; the
+  stitching script is fixed but the top has not been rerun.
+- Top parasitics: the eight serial lane nets carry no wire, since each port
+  lies on its PHY pin at the die edge.
+- The top testbench catches 25 of 30 mutants (bar 26); the five survivors
+  change no output that the specification fixes.
+- Flat timing across both levels fails on the same correlator path
+  (-0.579 ns) and capture SRAM input (-0.022 ns hold).
+- The AXI crossing paths into the register file miss their 8.138 ns bound by
+  0.869 ns (RTL change planned, see RTL freeze).
+
+## RTL freeze
+
+RTL freeze is not declared. The RTL last changed at commit ed22a73, and
+coverage is 100% of lines and 98.5% of branches in the partition, 99.7% and
+98.6% at the top. Run T2 calls for one more change: the crossing paths from
+the AXI slave's held request registers through the address decode and read
+multiplexer into the register file take 9.0 ns against their 8.138 ns bound,
+so the core end of the crossing should register the held request before
+decoding it.
 
 ## Tools
 
 The build needs the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`),
-OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`,
-Verilator, Icarus Verilog, KLayout with its Python module, and the `signoff`
-command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff`
-counts as signed off.
+OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, OpenSTA, Yosys with
+`read_slang`, Verilator, Icarus Verilog, KLayout with its Python module, and
+the `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS`
+from `signoff` counts as signed off.
 
 ## Use
 
@@ -65,17 +91,22 @@ The test command, which CI runs:
 
     make ci
 
-It runs the partition and top testbenches and the partition's mutants under
-`signoff`, the partition's flow through placement with `signoff --early` on
-it, and the project's own checks of the PHY views and the four-state reset
-behaviour. Other targets:
+It runs the PHY view check and the four-state reset check, the partition and
+top testbenches and both levels' mutants under `signoff`, the partition's flow
+through placement with `signoff --early` on it, and `signoff --early` on the
+top synthesized with the partition as a black box. Other targets:
 
 | Target | Does |
 |---|---|
-| `make site-place`, `site-route`, `site-gds`, `site-views` | partition through placement, routing, GDS, abstract LEF and Liberty per corner |
+| `make site-place`, `site-route`, `site-gds`, `site-views` | partition through placement, routing, GDS, abstract LEF and one Liberty per corner |
+| `make top-synth` ... `top-route`, `top-gds` | the top through each stage on the partition's views |
 | `make phy-views`, `check-phy-views` | PHY LEF and Liberty from their generator, and their check |
 | `make xcheck` | four-state reset check of the top in Icarus |
+| `make project-checks` | flat timing, VDDA, PHY keep-out and scan shift on the routed top |
 | `make bench`, `site-mutants`, `top-mutants` | testbenches and mutants under `signoff` |
+
+Each stage reruns when the content of its inputs changes. Build outputs go to
+`build/`.
 
 ## Documents
 
