@@ -62,7 +62,8 @@ lock, rebuilt, design, size, antenna, placement, bench, equivalence, corners,
 coverage, constrained, exceptions, sdc, macros, gate simulation, power,
 routing and rtl. Structure and crossings failed only for want of entries in
 the configuration; with them added, a run of those two checks passed
-(``build/signoff/top_cdc``). The rest failed::
+(``build/signoff/top_cdc``). LVS (11 items), levels and the three goals
+(latency, latency spread and loop overhead) passed. The rest failed::
 
     FAIL  grid         16 supply pins are on no net of their kind: scan_in_buffer9/VDD, ...
     ERROR ir           the current of scan_in_buffer9, scan_out_buffer8, ... cannot be counted
@@ -73,6 +74,8 @@ the configuration; with them added, a run of those two checks passed
                        hold/func/fast: -0.034045 ns, capture_word[96] to capture SRAM A_DIN[0], 5 endpoints
                        setup/shift/slow: -0.86865 ns, u_axi_slave.request_address[5] to u_regfile.reg_rdata[24]
     FAIL  clocks       slew/typ: 156.82 ps (at most 150), 2 capture SRAM address flip-flops
+    FAIL  drc          rule/NW.b1: 132 of '5.1.NW.b1 : Min. PWell width between NWell regions
+                       (different net) is 1.8 um' at (1391.45, 1030.65) in ulta_top and 131 more
 
 Diagnosis
 =========
@@ -93,6 +96,9 @@ Diagnosis
   over their limits. The fix is to remove the overflow in the row under the
   PHY's parallel pins, so that repair can run at global routing again.
 - Hold: the capture SRAMs' data inputs, the same cause.
+- DRC: the 132 NW.b1 markers lie in one row at y 1030.65 um in the central
+  column. They are not diagnosed yet; cells placed too close to a capture
+  SRAM's well are the first suspect.
 - Crossing bound: the path from the AXI slave's held request address
   through the address decode and read multiplexer into the register file's
   read data takes 9.0 ns against the 8.138 ns ``set_max_delay`` of the

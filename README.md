@@ -18,8 +18,8 @@ SRAMs in the central column and the PHY (a black box, blank) at the south.*
 
 **Status: not signed off.** The partition `ulta_site` gives `SIGNOFF PASS`
 (run S4). The top `ulta_top` is routed and has a whole sign-off run with
-failures in grid, IR drop, parasitics, electrical rules, slack and clock slew
-(run T2), listed in `signoff/pending`. The design files and figures below are
+failures in grid, IR drop, parasitics, electrical rules, slack, clock slew
+and DRC (run T2), listed in `signoff/pending`. The design files and figures below are
 those of commit 41980ce and its successors up to this README's commit;
 `runs/index.rst` lists every run. RTL freeze is not declared yet (see below).
 
@@ -41,7 +41,7 @@ those of commit 41980ce and its successors up to this README's commit;
 | Static IR drop, partition share | <= 1.0% | 0.125% | S4 |
 | Static IR drop, top share | <= 2.0% | not counted: four scan buffers' supply pins on no net | T2 |
 | VDDA drop and strap current density | <= 2.0%, DC limit | 0.106%; 0.875 mA/um (5.5% of the limit) | T2, VDDA check |
-| DRC and LVS | clean | partition clean; top, see `runs/t2_top_route.rst` | S4, T2 |
+| DRC and LVS | clean | partition clean; top LVS clean, DRC 132 markers of NW.b1 | S4, T2 |
 | Scan chains | <= 1,000 flip-flops | 12 chains: 8 x 787, 3 x 993, 92; all shift through | T2, scan shift |
 | Cells, partition (estimate 16,000) | estimate | 12,300 synthesized, 14,292 placed | S4 |
 | Cells, top's own (estimate 14,000) | estimate | 17,936 synthesized with one MAC lane | C1 |
@@ -58,6 +58,8 @@ partition 877 x 782 um.
   stay unbuffered (run T2).
 - Top grid and IR drop: the scan port buffers had no supply connection; the
   stitching script is fixed but the top has not been rerun.
+- Top DRC: 132 markers of NW.b1 in one row of the central column, not yet
+  diagnosed.
 - Top parasitics: the eight serial lane nets carry no wire, since each port
   lies on its PHY pin at the die edge.
 - The top testbench catches 25 of 30 mutants (bar 26); the five survivors
