@@ -96,9 +96,11 @@ Diagnosis
   over their limits. The fix is to remove the overflow in the row under the
   PHY's parallel pins, so that repair can run at global routing again.
 - Hold: the capture SRAMs' data inputs, the same cause.
-- DRC: the 132 NW.b1 markers lie in one row at y 1030.65 um in the central
-  column. They are not diagnosed yet; cells placed too close to a capture
-  SRAM's well are the first suspect.
+- DRC: the 132 NW.b1 markers lie along the north edge of capture SRAM 3,
+  whose top edge is at y 1029.76 um. The first row above it starts 2.18 um
+  away, and the cells and fillers there bring their n-well within 1.8 um of
+  the SRAM's. The capture SRAMs need a halo of at least one row on their well
+  sides, as the partition's SRAMs have.
 - Crossing bound: the path from the AXI slave's held request address
   through the address decode and read multiplexer into the register file's
   read data takes 9.0 ns against the 8.138 ns ``set_max_delay`` of the

@@ -58,8 +58,9 @@ partition 877 x 782 um.
   stay unbuffered (run T2).
 - Top grid and IR drop: the scan port buffers had no supply connection; the
   stitching script is fixed but the top has not been rerun.
-- Top DRC: 132 markers of NW.b1 in one row of the central column, not yet
-  diagnosed.
+- Top DRC: 132 markers of NW.b1 along the north edge of one capture SRAM,
+  whose first row of cells lies too close to its n-well; the capture SRAMs
+  need a wider halo.
 - Top parasitics: the eight serial lane nets carry no wire, since each port
   lies on its PHY pin at the die edge.
 - The top testbench catches 25 of 30 mutants (bar 26); the five survivors
