@@ -80,11 +80,11 @@ the configuration; with them added, a run of those two checks passed
 Diagnosis
 =========
 
-- Grid and IR drop: the four buffers at the top's scan ports were added after
-  the grid stage, and the database keeps no connection rules, so the stitch
-  script's ``global_connect`` joined nothing. The script now gives the rules
-  again (fixed in the flow, not rerun). ``eco_supply.tcl`` joins the pins of
-  the routed T2 database for the remaining checks.
+- Grid and IR drop: the stitch script marked the four buffers at the top's
+  scan ports do-not-touch before its ``global_connect``, which skips such
+  cells (ODB-0383), so their supply pins stayed on no net. The script now
+  connects first (fixed in the flow, not rerun). ``eco_supply.tcl`` joins the
+  pins of the routed T2 database for a run of the grid, power and IR checks.
 - Parasitics: the serial lane nets have no wire, since each port lies on its
   PHY pin at the die edge. The routing check, which traces pins and wires,
   finds no open on them.
@@ -108,6 +108,18 @@ Diagnosis
   group ``path delay``). Besides the missing repair, the core end decodes the
   held address in the same cycle as it crosses, so an RTL stage that
   registers the request in ``clk_core`` first is the lasting fix.
+
+With ``eco_supply.tcl`` applied to the routed database, a run of the grid,
+power and IR checks (``build/signoff/top_eco_supply``) passed them::
+
+    drop/VDDA  0.10908 % (at most 2), 1.31 mV at u_phy (1286.96, 100)
+    drop/VSS   0.98292 % (at most 2), 11.8 mV at u_phy (1286.96, 335)
+    drop/VDD   0.98292 % (at most 2), 11.8 mV at u_phy (1286.96, 295)
+    figures: power_mw=256.15
+
+Sign-off draws the PHY's 108 mW from each of its supply nets, so the drops at
+the PHY are pessimistic. The total power counts each partition at the
+26.51 mW of its own run.
 
 The project's own checks on T2: the scan shift passes all twelve chains
 (8 x 787, 3 x 993 and 92 flip-flops); the VDDA check reads 1.269 mV (0.106%)

@@ -237,13 +237,14 @@ dict for {index members} $chains {
     [[lindex $members 0] getName] [[lindex $members end] getName]]
 }
 
+# The new buffers need their supply pins on the grid. This comes before
+# the do-not-touch mark, which global_connect respects, and the grid stage's
+# connection rules are given again, since the database does not keep them.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
 # Repair must keep a buffer at each scan port
 foreach inst $::port_buffers {
   $inst setDoNotTouch 1
 }
-
-# The new buffers need their supply pins on the grid. The grid stage's
-# connection rules are not kept in the database, so they are given again.
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect

@@ -127,6 +127,9 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_BUILD)/route.sha256 | $(TOP_RESULTS)/5_1_grt.o
 	# post_detail_route.tcl saves the database only when they are all it finds
 	$(TOP_ORFS) do-5_2_route || test -f $(TOP_RESULTS)/5_2_route.odb
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	# Supply pins of cells that an earlier stage kept from global_connect
+	cd $(TOP_ROOT) && ULTA_ODB=$(TOP_RESULTS)/6_final.odb \
+	  openroad -no_init -exit $(TOP_FLOW)/eco_supply.tcl
 
 # Layout with the SRAMs' and the partition's cells merged in
 $(TOP_BUILD)/gds.sha256: $(TOP_BUILD)/route.sha256 FORCE

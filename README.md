@@ -18,8 +18,9 @@ SRAMs in the central column and the PHY (a black box, blank) at the south.*
 
 **Status: not signed off.** The partition `ulta_site` gives `SIGNOFF PASS`
 (run S4). The top `ulta_top` is routed and has a whole sign-off run with
-failures in grid, IR drop, parasitics, electrical rules, slack, clock slew
-and DRC (run T2), listed in `signoff/pending`. The design files and figures below are
+failures in parasitics, electrical rules, slack, clock slew and DRC (run T2),
+listed in `signoff/pending`; its grid and IR drop pass after a supply ECO on
+the routed database. The design files and figures below are
 those of commit 41980ce and its successors up to this README's commit;
 `runs/index.rst` lists every run. RTL freeze is not declared yet (see below).
 
@@ -39,8 +40,8 @@ those of commit 41980ce and its successors up to this README's commit;
 | Channels between partitions | <= 50 um | 49.98 um | T1, T2 |
 | PHY halo and routing over the PHY | none | no cell within 30 um, no signal wire over it | T2, keep-out check |
 | Static IR drop, partition share | <= 1.0% | 0.125% | S4 |
-| Static IR drop, top share | <= 2.0% | not counted: four scan buffers' supply pins on no net | T2 |
-| VDDA drop and strap current density | <= 2.0%, DC limit | 0.106%; 0.875 mA/um (5.5% of the limit) | T2, VDDA check |
+| Static IR drop, top share | <= 2.0% | 0.983% on VDD and on VSS (after the supply ECO) | T2 |
+| VDDA drop and strap current density | <= 2.0%, DC limit | 0.109% (sign-off, 108 mW drawn); 0.106% at 70 mA and 0.875 mA/um, 5.5% of the limit (own check) | T2, VDDA check |
 | DRC and LVS | clean | partition clean; top LVS clean, DRC 132 markers of NW.b1 | S4, T2 |
 | Scan chains | <= 1,000 flip-flops | 12 chains: 8 x 787, 3 x 993, 92; all shift through | T2, scan shift |
 | Cells, partition (estimate 16,000) | estimate | 12,300 synthesized, 14,292 placed | S4 |
@@ -56,8 +57,9 @@ partition 877 x 782 um.
   routing at the top, because every incremental global route stops on the
   overflow in the row under the PHY's parallel pins. Long wires found there
   stay unbuffered (run T2).
-- Top grid and IR drop: the scan port buffers had no supply connection; the
-  stitching script is fixed but the top has not been rerun.
+- Top grid and IR drop passed only after `eco_supply.tcl` joined four scan
+  port buffers to the grid on the routed database; the stitching script is
+  fixed, and the top has not been rerun with it.
 - Top DRC: 132 markers of NW.b1 along the north edge of one capture SRAM,
   whose first row of cells lies too close to its n-well; the capture SRAMs
   need a wider halo.
