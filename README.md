@@ -20,9 +20,10 @@ SRAMs in the central column and the PHY (a black box, blank) at the south.*
 (run S4). The top `ulta_top` is routed and has a whole sign-off run with
 failures in parasitics, electrical rules, slack, clock slew and DRC (run T2),
 listed in `signoff/pending`; its grid and IR drop pass after a supply ECO on
-the routed database. The design files and figures below are
-those of commit 41980ce and its successors up to this README's commit;
-`runs/index.rst` lists every run. RTL freeze is not declared yet (see below).
+the routed database. The figures below come from the runs
+named: S4 was built from commit 721801a, and T2 from commit 41980ce with the
+route-stage change of 0ffb667 and the supply ECO of 3b10447. `runs/index.rst`
+lists every run. RTL freeze is not declared yet (see below).
 
 ## Targets and results
 
