@@ -14,6 +14,7 @@ module ulta_timeline_tb;
   logic        load_done;
   logic        loaded;
   logic [31:0] tl_value;
+  logic [31:0] tl_next;
   logic        tl_tick;
   logic [1:0]  tl_phase;
 
@@ -32,6 +33,7 @@ module ulta_timeline_tb;
     .load_done  (load_done),
     .loaded     (loaded),
     .tl_value   (tl_value),
+    .tl_next    (tl_next),
     .tl_tick    (tl_tick),
     .tl_phase   (tl_phase)
   );
@@ -54,6 +56,7 @@ module ulta_timeline_tb;
 
   logic        model_running;
   logic [31:0] model_value;
+  logic [31:0] model_next;
   logic [1:0]  model_phase;
   logic        model_loaded;
   logic        expect_done;
@@ -81,6 +84,7 @@ module ulta_timeline_tb;
       if (high_edges == 2) begin
         model_running = 1'b1;
         model_value = 32'd0;
+        model_next = 32'd1;
         model_phase = 2'd0;
         model_loaded = 1'b0;
       end else if (tl_phase !== 2'd0 || tl_value !== 32'd0) begin
@@ -88,7 +92,7 @@ module ulta_timeline_tb;
       end
     end else begin
       if (model_phase == 2'd3) begin
-        expect_done = load_arm && (model_value[7:0] == 8'hFF);
+        expect_done = load_arm && (model_next[7:0] == 8'hFF);
       end else begin
         expect_done = 1'b0;
       end
@@ -96,6 +100,7 @@ module ulta_timeline_tb;
     end
     if (model_running) begin
       if (tl_value !== model_value) fail($sformatf("value %0d, expected %0d", tl_value, model_value));
+      if (tl_next !== model_next) fail($sformatf("next value %0d, expected %0d", tl_next, model_next));
       if (tl_phase !== model_phase) fail("phase");
       if (tl_tick !== (model_phase == 2'd0)) fail("tick");
       if (loaded !== model_loaded) fail("loaded");
@@ -107,11 +112,12 @@ module ulta_timeline_tb;
   always @(posedge clk) begin
     if (model_running) begin
       if (model_phase == 2'd3) begin
-        if (load_arm && model_value[7:0] == 8'hFF) begin
-          model_value <= load_value;
+        model_value <= model_next;
+        if (load_arm && model_next[7:0] == 8'hFF) begin
+          model_next <= load_value;
           model_loaded <= 1'b1;
         end else begin
-          model_value <= model_value + 32'd1;
+          model_next <= model_next + 32'd1;
         end
       end
       model_phase <= model_phase + 2'd1;
@@ -148,14 +154,14 @@ module ulta_timeline_tb;
     // Load well ahead of the boundary, and one armed in the deciding cycle
     arm(32'hDEAD_BE00);
     repeat (1100) @(posedge clk);
-    wait (tl_value[7:0] == 8'hFF && tl_phase == 2'd2);
+    wait (tl_next[7:0] == 8'hFF && tl_phase == 2'd2);
     @(posedge clk);
     #1;
     load_value = 32'h0000_0F13;
     load_arm = 1'b1;
     repeat (20) @(posedge clk);
     #1;
-    if (tl_value !== 32'h0000_0F13 + 32'd4) fail("load armed in the deciding cycle");
+    if (tl_value !== 32'h0000_0F13 + 32'd3) fail("load armed in the deciding cycle");
 
     // A second reset in mid-run, released right after an edge
     arm(32'h1234_5600);

@@ -112,7 +112,9 @@ top synthesized with the partition as a black box. Other targets:
 | `make bench`, `site-mutants`, `top-mutants` | testbenches and mutants under `signoff` |
 
 Each stage reruns when the content of its inputs changes. Build outputs go to
-`build/`.
+`build/`. `tests/unit/` holds the unit testbenches written with each unit;
+no make target runs them, and of those only the timeline's was rerun after
+the timeline began sending the next tick's value.
 
 ## Documents
 
