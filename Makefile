@@ -245,6 +245,7 @@ phy-keepout:
 	  $(OPENROAD) -no_init -exit scripts/phy_keepout.tcl > $(CHECKS_BUILD)/phy_keepout_damaged.log 2>&1
 	grep -q "^FAIL  no cell within 30 um of u_phy (1 found" $(CHECKS_BUILD)/phy_keepout_damaged.log
 	grep -q "sb_valid wire Metal5" $(CHECKS_BUILD)/phy_keepout_damaged.log
+	grep -q "^FAIL  rx_p\[0\] port lies on its u_phy pin" $(CHECKS_BUILD)/phy_keepout_damaged.log
 	KEEPOUT_ODB=$(TOP_FINAL)/6_final.odb $(OPENROAD) -no_init -exit scripts/phy_keepout.tcl \
 	  > $(CHECKS_BUILD)/phy_keepout.log 2>&1 || \
 	  { grep -E '^(pass|FAIL|database|u_phy|routed| {10}|Error)' $(CHECKS_BUILD)/phy_keepout.log; exit 1; }

@@ -78,6 +78,43 @@ set outline [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 puts "u_phy     [um [lindex $outline 0]] [um [lindex $outline 1]] [um [lindex $outline 2]] [um [lindex $outline 3]] um"
 
 # ----------------------------------------------------------------------------
+# Serial lane ports
+# ----------------------------------------------------------------------------
+
+# The serial lane nets carry no wire, so each port must lie on its PHY pin:
+# its shape overlaps the pin's on one layer
+set lanes 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^rx_[pn]\[[0-9]\]$} $name]} {
+    continue
+  }
+  incr lanes
+  set pin_boxes {}
+  set pin_box [[$phy findITerm $name] getBBox]
+  foreach mpin [[[$phy getMaster] findMTerm $name] getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      lappend pin_boxes [list [[$geometry getTechLayer] getName] \
+        [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]]
+    }
+  }
+  set joined 0
+  foreach bpin [$bterm getBPins] {
+    foreach shape [$bpin getBoxes] {
+      set layer [[$shape getTechLayer] getName]
+      set port_box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      foreach pin_box $pin_boxes {
+        if {[lindex $pin_box 0] eq $layer && [overlaps $port_box [lindex $pin_box 1]]} {
+          set joined 1
+        }
+      }
+    }
+  }
+  check $joined "$name port lies on its u_phy pin"
+}
+check [expr {$lanes == 8}] "serial lane ports found: $lanes of 8"
+
+# ----------------------------------------------------------------------------
 # Halo
 # ----------------------------------------------------------------------------
 

@@ -13,7 +13,7 @@ PINS 2 ;
     - rx_p[0] + NET rx_p[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -500 0 ) ( 500 1500 )
-        + FIXED ( 1132320 0 ) N ;
+        + FIXED ( 1140000 0 ) N ;
     - sb_valid + NET sb_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal4 ( -500 -1500 ) ( 500 0 )

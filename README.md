@@ -65,7 +65,9 @@ partition 877 x 782 um.
   whose first row of cells lies too close to its n-well; the capture SRAMs
   need a wider halo.
 - Top parasitics: the eight serial lane nets carry no wire, since each port
-  lies on its PHY pin at the die edge.
+  lies on its PHY pin at the die edge, and sign-off's parasitics check counts
+  them as unannotated. This stands as a limit of the command (a `tool:` row);
+  `make phy-keepout` checks instead that each port overlaps its PHY pin.
 - The top testbench catches 25 of 30 mutants (bar 26); the five survivors
   change no output that the specification fixes.
 - Flat timing across both levels fails on the same correlator path
