@@ -285,3 +285,21 @@ top-early:
 	  ADDITIONAL_FAST_LIBS="$(EARLY_SRAM)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib $(EARLY_SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib $(CURDIR)/views/rxphy_x4/rxphy_x4_fast_1p32V_m40C.lib" \
 	  ADDITIONAL_GDS= do-yosys-canonicalize do-yosys
 	$(SIGNOFF) run signoff/ulta_top.toml --early $(EARLY_RESULTS)/1_2_yosys.v -j $(NUM_CORES) --out $(CI_OUT)/top_early
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF := build/handoff
+
+.PHONY: handoff
+handoff: site-gds site-views top-gds
+	@mkdir -p $(HANDOFF)/ulta_site $(HANDOFF)/ulta_top
+	cp $(SITE_RESULTS)/6_final.gds $(SITE_RESULTS)/6_final.v $(SITE_RESULTS)/6_final.spef \
+	  $(SITE_VIEWS)/ulta_site.lef $(SITE_VIEWS)/ulta_site_slow.lib $(SITE_VIEWS)/ulta_site_typ.lib \
+	  $(SITE_VIEWS)/ulta_site_fast.lib constraints/ulta_site_func.sdc constraints/ulta_site_shift.sdc \
+	  $(HANDOFF)/ulta_site/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+	  constraints/ulta_top_func.sdc constraints/ulta_top_shift.sdc \
+	  views/rxphy_x4/rxphy_x4.lef views/rxphy_x4/rxphy_x4_*.lib $(HANDOFF)/ulta_top/
+	ls -l $(HANDOFF)/ulta_site $(HANDOFF)/ulta_top

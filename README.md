@@ -112,6 +112,7 @@ top synthesized with the partition as a black box. Other targets:
 | `make xcheck` | four-state reset check of the top in Icarus |
 | `make project-checks` | flat timing, VDDA, PHY keep-out and scan shift on the routed top |
 | `make bench`, `site-mutants`, `top-mutants` | testbenches and mutants under `signoff` |
+| `make handoff` | GDS, netlists, SPEF, partition LEF and Liberty, PHY views and SDC of both levels into `build/handoff/` |
 
 Each stage reruns when the content of its inputs changes. Build outputs go to
 `build/`. `tests/unit/` holds the unit testbenches written with each unit;
