@@ -50,6 +50,21 @@ GRT-0232), repair at global routing is off, so the hold repair rests on the
 estimate after the tree. The flow's estimate at global routing read -0.15 ns
 of hold at the capture SRAMs' data inputs.
 
+From the congestion report, each overflow is a vertical one in the global
+routing cells from y 446.4 to 453.6 um, which straddle the PHY's north edge
+at 450 um; the lower half of each is under the PHY's obstruction, and every
+net of the parallel port must leave through it::
+
+    violation type: Vertical congestion
+        srcs: net:phy_rxd\[11\] net:phy_rxd\[12\] net:phy_rxd\[13\]
+        comment: capacity:2 usage:3 overflow:1
+        bbox = (1173.6000, 446.4000) - (1180.8000, 453.6000) on Layer -
+
+A grid origin shifted by 3.6 um made no difference in the trial. The next
+attempt is to move the global routing grid so that a cell boundary falls on
+the PHY's edge by way of the core's origin, or to reserve that row for the
+parallel port.
+
 The flow's own end check then stopped on the eight serial lane nets, whose
 ports lie on the PHY's pins at the die edge and need no wire. The stage now
 saves the database when those nets are all it finds (post_detail_route.tcl).
