@@ -6,9 +6,8 @@
 Pajuil-ULTA design review
 =============================
 
-The plan was reviewed before design work by reviewers who had only the
-statement of work and the plan. Each finding below was shown with a failing
-case. The tables give the case, its severity, the fix or the reason for none,
+Before design work the plan was reviewed against the statement of work
+alone, and each finding below was shown with a failing case. The tables give the case, its severity, the fix or the reason for none,
 and the test or run that covers it. Test names are runs of the top testbench
 (``tb/ulta_top_tb.sv``) or the partition testbench (``tb/ulta_site_tb.sv``).
 
@@ -80,7 +79,7 @@ The first review found the following faults.
 2. Second review
 ================
 
-A second reading of the plan gave these cases. Each is settled in the
+A second review of the plan gave these cases. Each is settled in the
 specification and has its test.
 
 .. list-table::
