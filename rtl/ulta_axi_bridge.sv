@@ -40,6 +40,13 @@ module ulta_axi_bridge
   logic [2:0] settle_count;
   logic       busy;
   logic       start;
+  logic       staged;
+
+  // Held request, registered in clk_core before it is decoded
+  logic        stage_write;
+  logic [11:2] stage_address;
+  logic [31:0] stage_wdata;
+  logic [3:0]  stage_wstrb;
 
   // Synchronizers
   ulta_sync u_request_sync (
@@ -57,7 +64,9 @@ module ulta_axi_bridge
   );
 
   // Register access
-  assign busy = reg_write | reg_read | reg_done | acknowledge;
+  // A transfer is staged for one cycle: the crossing path ends on the stage
+  // registers, and the register file decodes their copy a cycle later.
+  assign busy = staged | reg_write | reg_read | reg_done | acknowledge;
   assign start = core_ready & request_seen & ~busy;
 
   // core_ready rises only after the request has been seen low for eight
@@ -68,18 +77,21 @@ module ulta_axi_bridge
     if (!core_rst_n) begin
       core_ready <= 1'b0;
       settle_count <= '0;
+      staged <= 1'b0;
       reg_write <= 1'b0;
       reg_read <= 1'b0;
       acknowledge <= 1'b0;
     end else if (!axi_running) begin
       core_ready <= 1'b0;
       settle_count <= '0;
+      staged <= 1'b0;
       reg_write <= 1'b0;
       reg_read <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      reg_write <= start & request_write;
-      reg_read <= start & ~request_write;
+      staged <= start;
+      reg_write <= staged & stage_write;
+      reg_read <= staged & ~stage_write;
 
       if (core_ready & reg_done) begin
         acknowledge <= 1'b1;
@@ -99,10 +111,25 @@ module ulta_axi_bridge
     end
   end
 
-  // Held data passes straight through
-  assign reg_addr = {request_address, 2'b00};
-  assign reg_wdata = request_wdata;
-  assign reg_wstrb = request_wstrb;
+  // Stage registers, loaded as a transfer starts; the slave holds the
+  // request stable from before request rises until acknowledge is seen.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      stage_write <= 1'b0;
+      stage_address <= '0;
+      stage_wdata <= '0;
+      stage_wstrb <= '0;
+    end else if (start) begin
+      stage_write <= request_write;
+      stage_address <= request_address;
+      stage_wdata <= request_wdata;
+      stage_wstrb <= request_wstrb;
+    end
+  end
+
+  assign reg_addr = {stage_address, 2'b00};
+  assign reg_wdata = stage_wdata;
+  assign reg_wstrb = stage_wstrb;
   assign response_rdata = reg_rdata;
   assign response_error = reg_error;
 
