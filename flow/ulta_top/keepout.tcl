@@ -5,7 +5,10 @@
 # Keep-outs are made by cutting rows, not by placement blockages: the global
 # placer counts every blockage into the PHY interface fence and diverges
 # (GPL-0305).
-cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+# Above and below a macro the halo is one row and a bit: the capture SRAMs'
+# n-well reaches their north edge, and a row 2.18 um above it brought its
+# cells' n-well within the 1.8 um p-well width of NW.b1 (run T2).
+cut_rows -halo_width_x 2.0 -halo_width_y 4.0
 
 # PHY halo
 # No row, so no cell of any kind, within 30 um of the PHY.

@@ -275,8 +275,12 @@ set ::clock_tree_built 1
 source $::env(ULTA_TOP_SDC)
 
 # The scan enable is left free, so that hold repair also sees the shift
-# paths that sign-off times in its own mode
+# paths that sign-off times in its own mode. Both modes hold scan_en
+# constant at sign-off, so its own setup paths into the scan enables are
+# dropped here. Repair at global routing on run T2's tree spent itself on
+# them.
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 
 estimate_parasitics -placement
 report_clock_latency -clock clk_core

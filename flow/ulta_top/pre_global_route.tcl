@@ -11,13 +11,15 @@ set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
-# Overflow left in that row is reported, and detailed routing then settles
-# it on the real tracks above the PHY's edge. Every later incremental call
-# of the stage would stop on the same overflow (GRT-0116, GRT-0232), so
-# each call allows it. Timing is repaired after the tree only, and antennas
-# after detailed routing, whose repair reroutes on the real tracks.
+# The PHY's obstruction covers the lower half of the routing cells along its
+# north edge, so the global router counts one track or two where the parallel
+# pins leave, whatever the cells' origin or the PHY's pin pockets. Overflow
+# left in that row is reported, and detailed routing settles it on the real
+# tracks above the PHY's edge. Every incremental call of the stage, including
+# those inside repair, would stop on the same overflow (GRT-0116), so each
+# call allows it. Antennas are repaired after detailed routing, whose repair
+# reroutes on the real tracks.
 set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
-set ::env(SKIP_INCREMENTAL_REPAIR) 1
 set ::env(MAX_REPAIR_ANTENNAS_ITER_GRT) ""
 if {[info commands ::ulta_global_route] eq ""} {
   rename ::global_route ::ulta_global_route
