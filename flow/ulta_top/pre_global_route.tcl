@@ -4,11 +4,11 @@
 
 # Per-layer capacity
 # Set here and not in fastroute.tcl, because the placer would inflate cells
-# by the same figures. Metal2 keeps more than in the partition, since the
-# PHY's parallel pins leave on it through a row of routing cells that the
-# PHY half covers.
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.3
+# by the same figures. Crowded Metal2 slows detailed routing; on run T2's
+# tree these figures left the same overflow as 0.3 on both layers, all of it
+# in the row under the PHY's parallel pins.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
 # The PHY's obstruction covers the lower half of the routing cells along its
