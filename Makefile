@@ -112,7 +112,16 @@ top-mutants:
 
 .PHONY: ci ci-early
 
-ci: check-phy-views xcheck bench site-mutants top-mutants site-place ci-early top-early
+ci: check-phy-views xcheck bench coverage site-mutants top-mutants site-place ci-early top-early
+
+.PHONY: coverage site-coverage top-coverage
+coverage: site-coverage top-coverage
+
+site-coverage:
+	$(SIGNOFF) run signoff/ulta_site.toml --only coverage -j $(NUM_CORES) --out $(CI_OUT)/site_coverage
+
+top-coverage:
+	$(SIGNOFF) run signoff/ulta_top.toml --only coverage -j $(NUM_CORES) --out $(CI_OUT)/top_coverage
 
 ci-early: $(SITE_RESULTS)/3_place.odb
 	$(SIGNOFF) run signoff/ulta_site.toml --early $(SITE_RESULTS)/3_place.odb -j $(NUM_CORES) --out $(CI_OUT)/site_early
@@ -194,7 +203,7 @@ include flow/ulta_top/top.mk
 # ----------------------------------------------------------------------------
 
 CHECKS_BUILD := build/checks
-TOP_FINAL    ?= build/ulta_top/results/ihp-sg13g2/ulta_top/base
+TOP_FINAL    ?= build/ulta_top/results/ihp-sg13g2/ulta_top/eco
 TECH_LEF     := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CELL_LEF     := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 STA          ?= sta
@@ -293,13 +302,30 @@ top-early:
 HANDOFF := build/handoff
 
 .PHONY: handoff
-handoff: site-gds site-views top-gds
+handoff: site-gds site-views top-eco-gds
 	@mkdir -p $(HANDOFF)/ulta_site $(HANDOFF)/ulta_top
 	cp $(SITE_RESULTS)/6_final.gds $(SITE_RESULTS)/6_final.v $(SITE_RESULTS)/6_final.spef \
 	  $(SITE_VIEWS)/ulta_site.lef $(SITE_VIEWS)/ulta_site_slow.lib $(SITE_VIEWS)/ulta_site_typ.lib \
 	  $(SITE_VIEWS)/ulta_site_fast.lib constraints/ulta_site_func.sdc constraints/ulta_site_shift.sdc \
 	  $(HANDOFF)/ulta_site/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.v $(TOP_ECO_RESULTS)/6_final.spef \
 	  constraints/ulta_top_func.sdc constraints/ulta_top_shift.sdc \
 	  views/rxphy_x4/rxphy_x4.lef views/rxphy_x4/rxphy_x4_*.lib $(HANDOFF)/ulta_top/
 	ls -l $(HANDOFF)/ulta_site $(HANDOFF)/ulta_top
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels
+# ----------------------------------------------------------------------------
+
+# Every level from its sources to GDS, the repair stage included, then the
+# sign-off command at each level and the project's own checks. Each part
+# runs whatever the one before gave; the target fails if any part failed.
+SIGNOFF_OUT := build/signoff
+
+.PHONY: signoff
+signoff: site-gds site-views top-eco-gds
+	status=0; \
+	$(SIGNOFF) run signoff/ulta_site.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ulta_site || status=1; \
+	$(SIGNOFF) run signoff/ulta_top.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ulta_top || status=1; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	exit $$status

@@ -89,9 +89,9 @@ Every signal between the domains crosses through a two-flop synchronizer
 (``ulta_sync``) or through a request and acknowledge handshake whose data is
 held stable while the request is in flight. Each crossing path is bounded by
 ``set_max_delay`` of one ``clk_core`` period (8.138 ns) with the hold check
-removed. The core end of the AXI crossing loads the held request into
-``clk_core`` stage registers as it starts a transfer, and the register file
-decodes their copy one cycle later, so no crossing path passes through the
+removed. The core end of the AXI crossing loads the held address into a
+``clk_core`` stage register as it starts a transfer, and the register file
+decodes that copy one cycle later, so no crossing path passes through the
 address decode.
 
 2.2 Resets

@@ -42,11 +42,8 @@ module ulta_axi_bridge
   logic       start;
   logic       staged;
 
-  // Held request, registered in clk_core before it is decoded
-  logic        stage_write;
+  // Held address, registered in clk_core before it is decoded
   logic [11:2] stage_address;
-  logic [31:0] stage_wdata;
-  logic [3:0]  stage_wstrb;
 
   // Synchronizers
   ulta_sync u_request_sync (
@@ -64,8 +61,8 @@ module ulta_axi_bridge
   );
 
   // Register access
-  // A transfer is staged for one cycle: the crossing path ends on the stage
-  // registers, and the register file decodes their copy a cycle later.
+  // A transfer is staged for one cycle: the address crossing ends on the
+  // stage register, and the register file decodes its copy a cycle later.
   assign busy = staged | reg_write | reg_read | reg_done | acknowledge;
   assign start = core_ready & request_seen & ~busy;
 
@@ -90,8 +87,8 @@ module ulta_axi_bridge
       acknowledge <= 1'b0;
     end else begin
       staged <= start;
-      reg_write <= staged & stage_write;
-      reg_read <= staged & ~stage_write;
+      reg_write <= staged & request_write;
+      reg_read <= staged & ~request_write;
 
       if (core_ready & reg_done) begin
         acknowledge <= 1'b1;
@@ -111,25 +108,20 @@ module ulta_axi_bridge
     end
   end
 
-  // Stage registers, loaded as a transfer starts; the slave holds the
-  // request stable from before request rises until acknowledge is seen.
+  // Stage register, loaded as a transfer starts. The slave holds the whole
+  // request stable from before request rises until acknowledge is seen, so
+  // write data and strobes pass straight through.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      stage_write <= 1'b0;
       stage_address <= '0;
-      stage_wdata <= '0;
-      stage_wstrb <= '0;
     end else if (start) begin
-      stage_write <= request_write;
       stage_address <= request_address;
-      stage_wdata <= request_wdata;
-      stage_wstrb <= request_wstrb;
     end
   end
 
   assign reg_addr = {stage_address, 2'b00};
-  assign reg_wdata = stage_wdata;
-  assign reg_wstrb = stage_wstrb;
+  assign reg_wdata = request_wdata;
+  assign reg_wstrb = request_wstrb;
   assign response_rdata = reg_rdata;
   assign response_error = reg_error;
 

@@ -8,8 +8,8 @@ patience = 4
 
 [files]
 synth = "build/ulta_top/results/ihp-sg13g2/ulta_top/base/1_2_yosys.v"
-odb   = "build/ulta_top/results/ihp-sg13g2/ulta_top/base/6_final.odb"
-gds   = "build/ulta_top/results/ihp-sg13g2/ulta_top/base/6_final.gds"
+odb   = "build/ulta_top/results/ihp-sg13g2/ulta_top/eco/6_final.odb"
+gds   = "build/ulta_top/results/ihp-sg13g2/ulta_top/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros

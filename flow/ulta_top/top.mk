@@ -11,6 +11,7 @@ TOP_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FLOW_HOME   ?= /opt/orfs/flow
 TOP_BUILD   := $(TOP_ROOT)/build/ulta_top
 TOP_RESULTS := $(TOP_BUILD)/results/ihp-sg13g2/ulta_top/base
+TOP_ECO_RESULTS := $(TOP_BUILD)/results/ihp-sg13g2/ulta_top/eco
 TOP_FLOW    := $(TOP_ROOT)/flow/ulta_top
 TOP_CONFIG  := $(TOP_FLOW)/config.mk
 TOP_SDC     := $(TOP_ROOT)/constraints/ulta_top_func.sdc
@@ -50,7 +51,7 @@ define top_hash
 	@cmp -s $@.tmp $@ && rm -f $@.tmp || mv -f $@.tmp $@
 endef
 
-.PHONY: FORCE top-synth top-floorplan top-place top-cts top-grt top-route top-gds \
+.PHONY: FORCE top-synth top-floorplan top-place top-cts top-grt top-route top-gds top-eco top-eco-gds \
         top-place-report top-check top-check-route top-check-case
 FORCE:
 
@@ -61,6 +62,8 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/6_final.odb
 top-gds: $(TOP_RESULTS)/6_final.gds
+top-eco: $(TOP_ECO_RESULTS)/6_final.odb
+top-eco-gds: $(TOP_ECO_RESULTS)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -138,6 +141,27 @@ $(TOP_BUILD)/gds.sha256: $(TOP_BUILD)/route.sha256 FORCE
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_BUILD)/gds.sha256 | $(TOP_RESULTS)/6_final.odb
 	$(TOP_ORFS) do-gds
+
+# Repair of the last timing and electrical misses on the routed database,
+# as a flow variant of its own; clock slew in ns at the slow corner
+TOP_ECO_SETTINGS := ULTA_ECO_CLOCK_SLEW=0.2 ULTA_ECO_SETUP_MARGIN=0.05 ULTA_ECO_HOLD_MARGIN=0.05
+$(TOP_BUILD)/eco.sha256: $(TOP_BUILD)/route.sha256 FORCE
+	@echo "$(TOP_ECO_SETTINGS)" | sha256sum - $< $(TOP_FLOW)/eco.tcl | sed 's| $(TOP_ROOT)/| |' | sha256sum > $@.tmp
+	$(top_hash)
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_BUILD)/eco.sha256 | $(TOP_RESULTS)/6_final.odb
+	rm -rf $(TOP_ECO_RESULTS)
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_in.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_eco_in.sdc
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_in.spef
+	$(TOP_ORFS) FLOW_VARIANT=eco $(TOP_ECO_SETTINGS) RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+$(TOP_BUILD)/eco_gds.sha256: $(TOP_BUILD)/eco.sha256 FORCE
+	@sha256sum $< $(TOP_GDS) | sed 's| $(TOP_ROOT)/| |' | sha256sum > $@.tmp
+	$(top_hash)
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_BUILD)/eco_gds.sha256 | $(TOP_ECO_RESULTS)/6_final.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco do-gds
 
 # ----------------------------------------------------------------------------
 # Reports and checks
