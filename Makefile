@@ -112,7 +112,7 @@ top-mutants:
 
 .PHONY: ci ci-early
 
-ci: check-phy-views xcheck bench coverage site-mutants top-mutants site-place ci-early top-early
+ci: check-phy-views xcheck unit unit-case bench coverage site-mutants top-mutants site-place ci-early top-early
 
 .PHONY: coverage site-coverage top-coverage
 coverage: site-coverage top-coverage
@@ -197,6 +197,7 @@ $(SITE_VIEWS)/ulta_site_%.lib: $(SITE_RESULTS)/6_final.odb flow/ulta_site/abstra
 	  RUN_SCRIPT=$(CURDIR)/flow/ulta_site/abstract.tcl run
 
 include flow/ulta_top/top.mk
+include tests/unit/unit.mk
 
 # ----------------------------------------------------------------------------
 # Project checks: flat timing, VDDA, PHY keep-out and scan shift

@@ -92,7 +92,7 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 global_route -start_incremental -allow_congestion
 
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $::env(ULTA_ECO_DRV_MARGIN) -cap_margin $::env(ULTA_ECO_DRV_MARGIN)
 repair_timing -setup -setup_margin $::env(ULTA_ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ULTA_ECO_HOLD_MARGIN)
 
