@@ -31,6 +31,19 @@ if {[info commands ::ulta_global_route] eq ""} {
   }
 }
 
+# Scan port buffers
+# Hold repair stops (RSZ-3009) where a buffer must go in front of a
+# do-not-touch load, as at the buffer after a chain's last flip-flop. The
+# mark only guarded the buffers during placement, so it is cleared here.
+set cleared 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch] && [string match scan_*_buffer* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    incr cleared
+  }
+}
+puts "pre_global_route: do-not-touch cleared on $cleared scan port buffers"
+
 # Partition-edge diodes
 # The partition's abstract carries no antenna figures, so a net across its
 # edge can break the antenna rule inside the merged layout while
