@@ -92,6 +92,10 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 global_route -start_incremental -allow_congestion
 
+# The smallest buffers are barred here: on run T3 this stage strung size-1
+# buffers along the capture SRAM address nets, which then drove up to
+# 405 fF against a 300 fF limit.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design -slew_margin $::env(ULTA_ECO_DRV_MARGIN) -cap_margin $::env(ULTA_ECO_DRV_MARGIN)
 repair_timing -setup -setup_margin $::env(ULTA_ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ULTA_ECO_HOLD_MARGIN)

@@ -282,6 +282,12 @@ source $::env(ULTA_TOP_SDC)
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
+# Repair skips a net held constant, and so left scan_mode's net unbuffered
+# with a 2.66 ns slew at sign-off (run T3). The flow frees it and drops its
+# paths, which both sign-off modes hold constant.
+unset_case_analysis [get_ports scan_mode]
+set_false_path -from [get_ports scan_mode]
+
 estimate_parasitics -placement
 report_clock_latency -clock clk_core
 repair_timing_helper

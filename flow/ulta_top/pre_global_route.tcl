@@ -20,6 +20,12 @@ set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 # call allows it. Antennas are repaired after detailed routing, whose repair
 # reroutes on the real tracks.
 set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
+
+# Extraction read slews up to 1.5 times the global routing estimate at the
+# capture SRAMs' inputs (run T3), so design-rule repair here aims inside the
+# limits.
+set ::env(SLEW_MARGIN) 30
+set ::env(CAP_MARGIN) 30
 set ::env(MAX_REPAIR_ANTENNAS_ITER_GRT) ""
 if {[info commands ::ulta_global_route] eq ""} {
   rename ::global_route ::ulta_global_route

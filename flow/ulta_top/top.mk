@@ -146,7 +146,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_BUILD)/gds.sha256 | $(TOP_RESULTS)/6_final.odb
 # as a flow variant of its own. Clock slew is in ns at the slow corner with
 # the flow's extraction, which read 0.177 ns where sign-off read 0.157 ns
 # at the typical corner (run T2).
-TOP_ECO_SETTINGS := ULTA_ECO_CLOCK_SLEW=0.15 ULTA_ECO_DRV_MARGIN=40 \
+TOP_ECO_SETTINGS := ULTA_ECO_CLOCK_SLEW=0.15 ULTA_ECO_DRV_MARGIN=20 \
                     ULTA_ECO_SETUP_MARGIN=0.05 ULTA_ECO_HOLD_MARGIN=0.05
 $(TOP_BUILD)/eco.sha256: $(TOP_BUILD)/route.sha256 FORCE
 	@echo "$(TOP_ECO_SETTINGS)" | sha256sum - $< $(TOP_FLOW)/eco.tcl | sed 's| $(TOP_ROOT)/| |' | sha256sum > $@.tmp
