@@ -216,10 +216,15 @@ project-checks: flat-timing vdda-check phy-keepout scan-shift
 
 # Both corners, one per session; the PHY view with late rxd outputs must fail
 FLAT_LATE_PHY := tests/cases/flat_timing_late_phy
+# The flow's netlist leaves out the antenna diodes that its parasitics name,
+# so the top's netlist is written again from its database with them
+FLAT_NETLIST := $(CHECKS_BUILD)/ulta_top_flat.v
 flat-timing:
 	@mkdir -p $(CHECKS_BUILD)
+	FLAT_ODB=$(TOP_FINAL)/6_final.odb FLAT_NETLIST=$(FLAT_NETLIST) \
+	  $(OPENROAD) -no_init -exit scripts/flat_netlist.tcl > $(CHECKS_BUILD)/flat_netlist.log 2>&1
 	@for corner in slow fast; do \
-	  FLAT_CORNER=$$corner FLAT_TOP=$(TOP_FINAL) FLAT_SITE=$(SITE_RESULTS) \
+	  FLAT_CORNER=$$corner FLAT_TOP=$(TOP_FINAL) FLAT_TOP_NETLIST=$(FLAT_NETLIST) FLAT_SITE=$(SITE_RESULTS) \
 	    $(STA) -no_init -exit scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_$$corner.log 2>&1; \
 	  status=$$?; \
 	  grep -E '^(pass|FAIL) |^flat_timing|^Error' $(CHECKS_BUILD)/flat_timing_$$corner.log; \
@@ -227,7 +232,7 @@ flat-timing:
 	done
 	sed -f $(FLAT_LATE_PHY)/rxphy_x4_slow.sed views/rxphy_x4/rxphy_x4_slow_1p08V_125C.lib \
 	  > $(CHECKS_BUILD)/rxphy_x4_late_slow.lib
-	! FLAT_CORNER=slow FLAT_TOP=$(TOP_FINAL) FLAT_SITE=$(SITE_RESULTS) FLAT_PHY_LIB=$(CHECKS_BUILD)/rxphy_x4_late_slow.lib \
+	! FLAT_CORNER=slow FLAT_TOP=$(TOP_FINAL) FLAT_TOP_NETLIST=$(FLAT_NETLIST) FLAT_SITE=$(SITE_RESULTS) FLAT_PHY_LIB=$(CHECKS_BUILD)/rxphy_x4_late_slow.lib \
 	  $(STA) -no_init -exit scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_late_phy.log 2>&1
 	grep -q "^FAIL  PHY outputs to u_phy_if *max" $(CHECKS_BUILD)/flat_timing_late_phy.log
 	@echo "flat-timing: both corners pass, late PHY view fails"

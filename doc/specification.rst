@@ -65,6 +65,13 @@ and the testbenches import. It is 1, the value that brought the top's own
 cell count nearest to the estimate at the first synthesis (17,936 cells with
 one lane, 20,413 with two).
 
+1.3 RTL freeze
+--------------
+
+The RTL is frozen at commit 312c825, whose last change registers the AXI
+request address in ``clk_core`` before the register file decodes it. A later
+change to the RTL needs a reason from a report, a review or a failing test.
+
 2. Clocks, resets and modes
 ===========================
 
@@ -542,7 +549,21 @@ channel, and the resets and scan ports through a 40 um corridor along the
 north edge above ``u_site1``. The PHY interface flip-flops are fenced in a
 band 30 to 130 um north of the PHY.
 
-8.2 Partition
+8.2 Outline
+-----------
+
+The floorplan gives the following outlines. The partition's core comes from
+54% starting utilisation at the first synthesis, with the scan flip-flops'
+area counted.
+
+=========  ======================  ===========================================
+Level      Die (um)                Core (um)
+=========  ======================  ===========================================
+ulta_top   2,574.24 x 1,670.76     (9.60, 7.56) to (2,564.64, 1,663.20)
+ulta_site  877.44 x 782.46         857.28 x 759.78
+=========  ======================  ===========================================
+
+8.3 Partition
 -------------
 
 A partition's two queue SRAMs sit side by side along one edge with their pins

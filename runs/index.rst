@@ -20,6 +20,8 @@ S3      ulta_site   sign-off         +0.362     0         +0.068      0         
 S4      ulta_site   PASS             +0.308     0         +0.055      0          0           227,633       s4_partition_signoff.rst
 T1      ulta_top    placement        +0.111     0         -0.658 (1)  -          -           297,594       t1_top_first_place.rst
 T2      ulta_top    sign-off         -1.125     -6.250    -0.034      18 (2)     132         3,659,751     t2_top_route.rst
+T3      ulta_top    repair stage     +0.210     0         +0.026      20 (2)     -           3,670,594     t3_top_repair.rst
+T4      ulta_top    sign-off         +0.202     0         +0.056      20 (2)     0           3,671,498     t4_top_signoff.rst
 ======  ==========  ===============  =========  ========  ==========  =========  ==========  ============  ===============================
 
 (1) Before the clock tree and before hold repair, with ideal clocks.

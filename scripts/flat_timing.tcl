@@ -23,6 +23,7 @@ proc need {path} {
 
 set corner   [setting FLAT_CORNER slow]
 set top_dir  [setting FLAT_TOP build/ulta_top/results/ihp-sg13g2/ulta_top/base]
+set top_netlist [setting FLAT_TOP_NETLIST $top_dir/6_final.v]
 set site_dir [setting FLAT_SITE build/ulta_site/results/ihp-sg13g2/ulta_site/base]
 set sites    {u_site0 u_site1 u_site2 u_site3}
 set failures 0
@@ -60,7 +61,7 @@ foreach lib $libs {
 # Netlists and parasitics
 # ----------------------------------------------------------------------------
 
-read_verilog [need $top_dir/6_final.v]
+read_verilog [need $top_netlist]
 read_verilog [need $site_dir/6_final.v]
 link_design ulta_top
 
@@ -109,9 +110,11 @@ proc worst {label side args} {
 }
 
 puts "flat timing of ulta_top, $corner corner ($cell_corner), [llength $sites] partitions"
-puts "netlists  $top_dir/6_final.v, $site_dir/6_final.v"
+puts "netlists  $top_netlist, $site_dir/6_final.v"
 
-# Every net with a load must carry parasitics
+# Every net with a load must carry parasitics. The serial lane nets are
+# analog, reach no register and carry no wire, since each port lies on its
+# PHY pin; the PHY keep-out check holds them there.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -120,7 +123,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
 }
 set bare {}
 foreach line [split $annotation "\n"] {
-  if {![regexp {^ (\S+)$} $line -> name]} {
+  if {![regexp {^ (\S+)$} $line -> name] || [regexp {^rx_[pn]\[} $name]} {
     continue
   }
   set pin [get_pins -quiet $name]

@@ -1,0 +1,9 @@
+# ============================================================================
+# flat_netlist.tcl: top netlist with antenna diodes for flat timing
+# ============================================================================
+
+read_db $::env(FLAT_ODB)
+
+# Fill cells carry no timing view; the diodes stay, since the parasitics
+# name their pins
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $::env(FLAT_NETLIST)
