@@ -44,7 +44,10 @@ The three slew misses are capture SRAM inputs::
       u_corr_engine.u_capture.g_sram[3].u_sram.u_macro/A_ADDR[6] 0.6075 ns (at most 0.5952)
 
 The flow's repair estimates these long nets below the extracted slew, and the
-repair stage estimates its new wires from placement, so neither saw them.
+repair stage estimates its new wires from placement, so neither fixed them.
+A second round of the repair stage on T4's database, read with its own
+extraction, found 5 slew and 3 capacitance misses and changed no cell, so
+that round was not kept.
 
 Open checks
 ===========
