@@ -53,9 +53,23 @@ switch $corner {
     error "flat_report: FLAT_CORNER must be slow or fast, not $corner"
   }
 }
+# The standard cells' Liberty is the kit's own copy by default. The flow and
+# sign-off read the flow platform's copy, an earlier revision of the same
+# library with smaller pin capacitances: FLAT_CELL_LIB_DIR names that folder
+# to time the design with the figures sign-off uses.
 set kit  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_lib [need [setting FLAT_CELL_LIB_DIR $kit/sg13g2_stdcell/lib]/sg13g2_stdcell_$cell_corner.lib]
+set cell_revision unknown
+set lib_in [open $cell_lib]
+for {set line_number 0} {$line_number < 40 && [gets $lib_in line] >= 0} {incr line_number} {
+  regexp {revision\s*:\s*"\$Revision:\s*([0-9.]+)} $line -> cell_revision
+}
+close $lib_in
+if {$cell_revision eq "unknown"} {
+  error "flat_report: no revision in the header of $cell_lib"
+}
 set libs [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib \
+  $cell_lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$sram_corner.lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram_corner.lib \
   [setting FLAT_PHY_LIB views/rxphy_x4/rxphy_x4_$phy_corner.lib]]
@@ -86,6 +100,7 @@ sta::set_report_path_digits 3
 sta::set_report_path_fields 1 1 0 0 0 0 0 0
 
 puts "flat report of ulta_top, $mode mode, $corner corner ($cell_corner), [llength $sites] partitions"
+puts "cells       $cell_lib (revision $cell_revision)"
 puts "netlists    $top_netlist, $site_dir/6_final.v"
 puts "parasitics  $top_spef, $site_spef"
 
