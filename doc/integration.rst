@@ -6,10 +6,14 @@
 Pajuil-ULTA integration notes
 ================================
 
-These notes are for the team that places ``ulta_top`` in a chip. The released
-layout of the top is run T5 (the repair stage's second round, ``eco2``) and
-that of the partition ``ulta_site`` is run S5. Every figure below names the
-run that produced it. The ports and registers are given in the interface
+These notes are for the team that places ``ulta_top`` in a chip. They
+describe release 1.0, built by run R1 from commit ba20a48: the top's layout
+is the repair stage's second round (``eco2``) and the partition's the
+``base`` flow of ``ulta_site``. R1's routed databases are byte for byte
+those of the clean rebuild that repeated runs T5 and S5, and every figure
+that sign-off recorded equals theirs, so figures below that name T5 or S5
+hold for release 1.0 as well. Every figure below names the run that
+produced it. The ports and registers are given in the interface
 specification and the function in the design specification.
 
 1. Hand-off views
@@ -48,16 +52,34 @@ rxphy_x4/      ``rxphy_x4.lef``, three Liberty views and the behavioural model, 
 =============  =====================================================================
 
 The top's Liberty views carry no on-chip variation and no clock
-uncertainty. ``make handoff-check`` reads every view back into OpenROAD and
-OpenSTA and times the top's sample bus and AXI4-Lite ports twice, flat
-(netlist, SPEF, the partitions and macros by their Liberty) and by the top's
-own Liberty view, with the same bare constraints. The two must agree within
-0.05 ns of slack in every port group at the slow and the fast corner. On
-the T5 databases they do not: the Liberty view reads the sample bus
-outputs 0.50 ns late at the slow corner (0.15 ns at the fast corner) and
-the AXI4-Lite ports up to 0.30 ns apart, so its hold slack at the sample
-bus is that much optimistic. Until that is resolved, the chip team should
-time ``ulta_top`` from its netlist and SPEF, not from its Liberty view.
+uncertainty, which the chip's own constraints apply. Each is written in a
+session with only its own corner loaded, from the sign-off SPEF of that
+corner, and from a copy of the top's SDC without ``set_driving_cell`` and
+``set_load``: ``write_timing_model`` would count an input's driving cell
+into every arc from it, the clock ports' included, and would put the SDC's
+output load into the output arcs beneath the chip's own load.
+
+``make handoff-check`` reads every view back into OpenROAD and OpenSTA and
+times the top's sample bus and AXI4-Lite ports twice, flat (netlist, SPEF,
+the partitions and macros by their Liberty) and by the top's own Liberty
+view, with the same bare constraints: ideal clocks at the ports, ideal
+drive, 0.01 pF on each output and zero external delays. The two must agree
+within a margin of 0.05 ns of slack in every port group at the slow and the
+fast corner. In run R1 they agree within 0.001 ns, and the damaged
+hand-off, whose slow view is the fast one, fails in five of six port
+groups (run record R1, hand-off check). The bare check's slacks are not
+budgets; its AXI4-Lite input hold of -0.117 ns (slow) and -0.075 ns (fast)
+means that, with the clock ideal at the port, an AXI4-Lite input must be
+held that long after the edge. Under the top's SDC, whose budgets count
+from the registers' mean clock arrival, every port passes.
+
+Every view is characterised with the standard-cell Liberty of the flow
+platform (revision 0.1.3), which the flow and sign-off read. The kit's own
+copy is revision 0.1.4 and is slower: flat timing with it gives the whole
+design +0.054 ns of setup at the slow corner and +0.019 ns of hold at the
+fast corner, against +0.291 ns and +0.044 ns with 0.1.3 (run record R1,
+flat timing). Both pass; a chip that signs off with 0.1.4 has that much less
+margin in ``ulta_top``.
 
 The ``base`` and ``eco`` folders of the top hold the layouts that the repair
 rounds start from and must not be used. Each partition Liberty view is
@@ -386,8 +408,9 @@ estimates.
 - The PHY's LEF and Liberty are written by this project from the PHY
   figures of the requirements: its outline and pins, the 5.29 ns arcs of its
   parallel port and its 70 mA of VDDA and 20 mA of VDD. The PHY port
-  timing (flat slack +1.641 ns from the PHY and +0.800 ns into it, slow
-  corner, T5), the PHY clock pin balance, every VDDA figure, the top's VDD and
+  timing (flat setup slack +1.657 ns from the PHY and +0.755 ns into it at
+  the slow corner, hold +0.096 ns into it at the fast corner; run record
+  R1, flat timing, revision 0.1.3), the PHY clock pin balance, every VDDA figure, the top's VDD and
   VSS drop (whose worst point is at the PHY) and the 108 mW of the PHY in the
   total power rest on these views. The PHY has no layout, so its cell is
   empty in the GDS and DRC and LVS do not cover it.
@@ -396,12 +419,16 @@ estimates.
   clock arrival at the SRAM pins and the SRAM share of the power are
   estimates.
 - The partition is timed at the top from its own Liberty abstract. The
-  project's flat timing of the T5 and S5 netlists with both levels'
-  parasitics covers the paths across the boundary, with a worst setup slack
-  of +0.298 ns at the slow corner.
+  project's flat timing of both levels' netlists with their sign-off
+  parasitics covers the paths across the boundary: the worst setup path
+  across it has +1.880 ns at the slow corner and the worst hold path +0.237
+  ns at the fast corner, and the whole design +0.291 ns of setup and +0.044
+  ns of hold (run record R1, flat timing, revision 0.1.3).
 
-The top is not signed off. Sign-off's parasitics check of T5 counts the eight
-serial lane nets as unannotated, because they carry no wire. This is a
-limit of the check, and the PHY keep-out check stands in for it by
-confirming that each port overlaps its PHY pin. Every other check of T5
-passes, and the partition gives SIGNOFF PASS in S5.
+The top is not signed off. In run R1, as in T5, sign-off's parasitics check
+counts the eight serial lane nets as unannotated, because they carry no
+wire: each port lies on its PHY pin at the die edge, where the
+specification places it. This is a limit of the check (a ``tool:`` row of
+the pending list), and the PHY keep-out check stands in for it by
+confirming that each port overlaps its PHY pin. Every other check of the top
+passes, and the partition gives ``SIGNOFF PASS``, with the release bars too.

@@ -83,6 +83,13 @@ pin to the top's capture requirement (outputs). The wire between the pin
 and the partition's first cell is counted inside for an input and outside
 for an output. Each figure is the worst over the four copies.
 
+The flat figures were read with the kit's own standard-cell Liberty,
+revision 0.1.4; run R1 (release 1.0), whose databases equal T5's and S5's,
+gives the same figures. The flow and sign-off, S5 included, read the flow
+platform's revision 0.1.3, which is faster: with it each of the 102 slacks
+that the flat report gives is equal or larger (run record R1, flat timing),
+so the tables below are the more cautious reading.
+
 The functional setup figures are given in the following table. The budget
 is the maximum delay outside, and the slacks are setup or recovery slacks.
 

@@ -24,6 +24,8 @@ T3      ulta_top    repair stage     +0.210     0         +0.026      20 (2)    
 T4      ulta_top    sign-off         +0.202     0         +0.056      20 (2)     0           3,671,498     t4_top_signoff.rst
 S5      ulta_site   PASS             +0.308     0         +0.055      0          0           227,633       s4_partition_signoff.rst (3)
 T5      ulta_top    OPEN (4)         +0.291     0         +0.086      20 (2)     0           3,664,620     t5_top_closure.rst
+R1      ulta_site   PASS (5)         +0.308     0         +0.055      0          0           227,633       r1_release.rst
+R1      ulta_top    OPEN (4) (5)     +0.291     0         +0.086      20 (2)     0           3,664,620     r1_release.rst
 ======  ==========  ===============  =========  ========  ==========  =========  ==========  ============  ===============================
 
 (1) Before the clock tree and before hold repair, with ideal clocks.
@@ -38,3 +40,10 @@ the RTL freeze; every figure equals S4's.
 (4) Every check passes but the parasitics of the eight serial lane nets,
 a limit of the command (a ``tool:`` row). T5's area is the standard cells'
 405,419 um2 and the macros' 3,259,201 um2 that sign-off reports.
+
+(5) R1 is the run of release 1.0: both levels rebuilt from an empty build
+folder at commit ba20a48, signed off, handed off (``r1_handoff_check.txt``)
+and timed flat (``r1_flat_timing.rst``). Its databases equal those of the
+clean rebuild of f3e0551 and every figure equals S5's and T5's. With the
+release bars the partition passes and the top fails on the parasitics row
+alone.

@@ -90,10 +90,11 @@ The whole design's setup slack at the slow corner is 0.054 ns, on a top path
 in the correlator (``u_corr_engine.u_peak.above[1]`` to ``numerator[23]``).
 The top's own sign-off gives 0.291 ns with the same parasitics, and
 ``flat_timing.tcl`` gives 0.298 ns with the unscaled extraction on another
-path. The difference was not traced in this run. The likely cause is the
-top's clock tree, which the flat session times with the partitions' own
-trees as its load, where the top's sign-off sees the partition's timing
-view.
+path. The difference was not traced in this run. (Traced later, in run
+record R1, flat timing: this report reads the kit's standard-cell Liberty,
+revision 0.1.4, and sign-off the flow platform's revision 0.1.3; with 0.1.3
+the flat report gives 0.291 ns on the same path. The clock-tree cause
+guessed here was wrong.)
 
 4. Shift mode
 =============
@@ -141,4 +142,4 @@ The typical corner was not timed flat. The partition's netlist lacks its
 seven antenna diodes, which its parasitics name, so their pin capacitance is
 missing, as in ``flat_timing.tcl``. The 0.054 ns setup path of section 3 was
 not compared path by path with the top's sign-off report. No ``make`` target
-runs the script yet.
+ran the script at the time; ``make flat-report`` runs it since.

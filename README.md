@@ -11,60 +11,89 @@ against site 0 and updates their delays through a loop filter. An AXI4-Lite
 register file configures the block, and a receive PHY macro (`rxphy_x4`,
 whose views are written here) sits at the south edge.
 
-![ulta_top, run T5](runs/ulta_top_t5.png)
+![ulta_top, release 1.0 (run R1)](runs/ulta_top_t5.png)
 
-*The routed top, run T5 (2,574 x 1,671 um): four partitions, four capture
-SRAMs in the central column and the PHY (a black box, blank) at the south.*
+*The routed top of release 1.0 (2,574 x 1,671 um): four partitions, four
+capture SRAMs in the central column and the PHY (a black box, blank) at the
+south. The picture was rendered from run T5's GDS; rendered again from run
+R1's, whose routed database is byte for byte the same, it gives the same
+file.*
 
-**Status: the partition is signed off; the top is not.** The partition
-`ulta_site` gives `SIGNOFF PASS` (run S5, rebuilt from empty with the same
-figures as S4). The top `ulta_top` gives `SIGNOFF OPEN` in a whole sign-off
-run on its repaired, routed layout (run T5): 30 checks pass, among them
-setup, hold, electrical rules, clocks, DRC, LVS, IR drop, the testbench,
-mutants (26 of 30) and the size and die-area goals. The one open check is
-the parasitics of the eight analog serial lane nets, which carry no wire
-because each port lies on its PHY pin; that row is a limit of the command
-(`tool:`), and the project's PHY keep-out check stands in for it. T5 was
-built from commit f3e0551, and S5 from commit d7ffa3d with the locked limits
-of bc1a9dd (the partition's sources are the same at f3e0551 but for the
-package's count of top scan chains). `make signoff` from a clean checkout
-of f3e0551 with an empty build folder rebuilt both levels, repeated S5's and
-T5's figures exactly, passed every project check and exited 0 (an `OPEN`
-verdict exits 0) in 90 minutes (`runs/t5_clean_make_signoff.txt`).
-With the release bars (`signoff run --release`), the partition passes
-and the top fails only on that same parasitics row, which the release bars
-do not let stand open (`runs/release_site_signoff.txt`,
-`runs/release_top_signoff.txt`). Release 1.0 is not declared: the hand-off
-check below fails. `runs/index.rst` lists every run. RTL freeze
+## Release 1.0
+
+**Release 1.0 is commit ba20a48**, built and signed off by run R1: a clean
+checkout of that commit with an empty build folder, `make signoff` (exit 0,
+82 minutes), then `make handoff`, whose check passes, then `signoff run
+--release` at each level (`runs/r1_release.rst`). The commits after
+ba20a48 change documents, run records and `scripts/flat_report.tcl`, which
+neither `make signoff` nor `make handoff` reads. R1's routed databases of
+both levels have the same SHA-256 as those of the clean rebuild of f3e0551
+(runs S5 and T5), and every figure that sign-off recorded is the same.
+Every figure in this README comes from R1 unless it names another run.
+
+| Level | `signoff run` | `signoff run --release` |
+|---|---|---|
+| `ulta_site` (partition) | **SIGNOFF PASS**, 28 checks passed | **SIGNOFF PASS**, 30 passed |
+| `ulta_top` (top) | SIGNOFF OPEN, 29 passed, open: parasitics | SIGNOFF FAIL, 31 passed, failed: parasitics |
+
+**The partition is signed off; the top is not.** Every check of the top
+passes but one, which stays open as the one row of `signoff/pending`:
+
+| Row | Reason |
+|---|---|
+| `ulta_top:parasitics` | tool: the eight serial lane nets (`rx_p`, `rx_n`) carry no wire (runs T4 and T5), because each port lies on its PHY pin where the PHY abuts the die edge; extraction gives them no parasitics and the check counts them as unannotated, while sign-off's own routing trace finds no open on them (tried again with signoff 1.6d on T5, same result). `make phy-keepout` stands in: each port overlaps its PHY pin on one layer |
+
+The specification puts the PHY against the middle of the south edge with its
+serial pins on that edge, and the lane ports on those pins, so no wire can
+join them. Run R1 tried the row again with signoff 1.6d and got the same
+result. The release bars let no row stand open, so the top's release run
+fails on this row alone (`runs/release_top_signoff.txt`;
+`runs/release_site_signoff.txt` for the partition). The project's PHY
+keep-out check stands in for it and passes.
+
+The hand-off (`make handoff`, listed in the integration notes, section 1)
+builds GDS, abstract LEF, Liberty at three corners, netlist, SPEF at three
+corners and SDC per mode for both levels, the top's own LEF and Liberty
+included, with the PHY's views. Its check reads every view back and holds
+the top's Liberty to the flat timing of its sample bus and AXI4-Lite ports:
+they agree within 0.001 ns at both corners against the stated margin of
+0.05 ns, and a damaged view fails (`runs/r1_handoff_check.txt`). RTL freeze
 is declared at commit 312c825, with one change after it (see below).
+`runs/index.rst` lists every run.
 
 ## Targets and results
 
+Figures of run R1 (release 1.0, commit ba20a48) unless another run is
+named. Flat figures are given with the flow platform's standard-cell
+Liberty (revision 0.1.3), which the flow and sign-off read, and in brackets
+with the kit's own copy (revision 0.1.4), which is slower.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, slow corner with OCV | slack >= 0 | partition +0.308 ns; top +0.291 ns | S5, T5 |
-| Hold, fast corner | slack >= 0 | partition +0.055 ns; top +0.086 ns | S5, T5 |
-| AXI4-Lite clock, 61.44 MHz, and its crossings | slack >= 0 | every setup and hold item of both clocks passes; crossings pass | T5 |
-| PHY port, 5.29 ns each way, flat with parasitics | slack >= 0 | +1.622 ns from the PHY, +0.714 ns into it (slow, sign-off's parasitics); hold +0.087 ns into it (fast) | T5, flat timing record (`runs/t5_flat_timing.rst`) |
-| Whole design flat, both levels | slack >= 0 | setup +0.054 ns (slow), hold +0.019 ns (fast); `clk_core` skew 0.521 ns over all flip-flops | T5, flat timing record |
-| PHY clock pin against its interface flops | 100 ps | 86 ps slow, 55 ps fast on the routed layout with sign-off's parasitics (48 and 35 ps after the tree) | T5, integration notes |
-| North sample bus, 3.3 ns | slack >= 0 | +2.318 ns (output setup, slow) | T5 |
-| Latency beyond the programmed delay | <= 23 cycles, fixed | 22 cycles (9 in + 13 out), spread 0 | T5 bench |
-| Loop update overhead | <= 2,000 cycles | 26,624 - 25,344 = 1,280 cycles (one lane) | T5 bench |
+| Core clock, setup, slow corner with OCV | slack >= 0 | partition +0.308 ns; top +0.291 ns | R1 |
+| Hold, fast corner | slack >= 0 | partition +0.055 ns; top +0.086 ns | R1 |
+| AXI4-Lite clock, 61.44 MHz, and its crossings | slack >= 0 | every setup and hold item of both clocks passes; crossings pass | R1 |
+| PHY port, 5.29 ns each way, flat with parasitics | slack >= 0 | +1.657 ns from the PHY, +0.755 ns into it (slow); hold +0.096 ns into it (fast) [0.1.4: +1.622, +0.714, +0.087] | R1, flat timing record (`runs/r1_flat_timing.rst`) |
+| Whole design flat, both levels | slack >= 0 | setup +0.291 ns (slow), hold +0.044 ns (fast) [0.1.4: +0.054, +0.019]; `clk_core` skew 0.521 ns over all flip-flops | R1, flat timing record |
+| PHY clock pin against its interface flops | 100 ps | 86 ps slow, 55 ps fast on the routed layout with sign-off's parasitics (48 and 35 ps after the tree) | T5 (same database as R1), integration notes |
+| North sample bus, 3.3 ns | slack >= 0 | +2.318 ns (output setup, slow) | R1 |
+| Latency beyond the programmed delay | <= 23 cycles, fixed | 22 cycles (9 in + 13 out), spread 0 | R1 bench |
+| Loop update overhead | <= 2,000 cycles | 26,624 - 25,344 = 1,280 cycles (one lane) | R1 bench |
 | Partition starting utilisation | 54% | 54% with scan flip-flops counted (857 x 760 um core) | S5 |
-| Die area | partition 686,600 um2; top 4,301,000 um2 | 686,560 um2; 4,300,937 um2 | S5, T5 |
-| Channels between partitions | <= 50 um | 49.98 um | T5 |
-| PHY halo and routing over the PHY | none | no cell within 30 um, no signal wire over it | T5, keep-out check |
+| Die area | partition 686,600 um2; top 4,301,000 um2 | 686,560 um2; 4,300,937 um2 | R1 |
+| Channels between partitions | <= 50 um | 49.98 um | T5 (same database as R1) |
+| PHY halo and routing over the PHY | none | no cell within 30 um, no signal wire over it | R1, keep-out check |
 | Static IR drop, partition share | <= 1.0% | 0.125% | S5 |
-| Static IR drop, top share | <= 2.0% | 0.983% on VDD and on VSS | T5 |
-| VDDA drop and strap current density | <= 2.0%, DC limit | 0.109% (sign-off); 0.106% at 70 mA and 0.875 mA/um, 5.5% of the limit (own check) | T5, VDDA check |
-| Slew and capacitance limits | none over | none at either level | S5, T5 |
-| DRC and LVS | clean | clean at both levels | S5, T5 |
-| Antenna ratio, strict reading of the kit's deck | <= 200, up to 220 may stand | 201.3 worst (two gates) | T5, strict antenna check |
-| Scan chains | <= 1,000 flip-flops | 13 chains: 8 x 787, 752, 752, 752, 753, 92; all shift through | T5, scan shift |
-| Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | T5 |
-| Cells, partition (estimate 16,000) | estimate | 12,300 synthesized, 14,292 placed | S5 |
-| Cells, top's own (estimate 14,000) | estimate | 17,913 synthesized with one MAC lane, 23,272 placed with tree and repair | T5 |
+| Static IR drop, top share | <= 2.0% | 0.983% on VDD and on VSS | R1 |
+| VDDA drop and strap current density | <= 2.0%, DC limit | 0.109% (sign-off); 0.106% at 70 mA and 0.875 mA/um, 5.5% of the limit (own check) | R1, VDDA check |
+| Slew and capacitance limits | none over | none at either level | R1 |
+| DRC and LVS | clean | clean at both levels | R1 |
+| Antenna ratio, strict reading of the kit's deck | <= 200, up to 220 may stand | 201.3 worst (two gates) | R1, strict antenna check |
+| Scan chains | <= 1,000 flip-flops | 13 chains: 8 x 787, 752, 752, 752, 753, 92; all shift through | R1, scan shift |
+| Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | R1 |
+| Top's Liberty view against flat port timing | within 0.05 ns | within 0.001 ns at slow and fast | R1, hand-off check |
+| Cells, partition (estimate 16,000) | estimate | 12,300 synthesized, 14,292 placed | R1 (synthesized), S5 (placed) |
+| Cells, top's own (estimate 14,000) | estimate | 17,913 synthesized with one MAC lane, 23,272 placed with tree and repair | R1 (synthesized), T5 (placed) |
 
 `CORR_LANES` is 1: of the accepted range, it brings the top's own cell
 count nearest to the estimate (run C1). The die is 2,574.24 x 1,670.76 um and
@@ -73,11 +102,11 @@ the partition 877.44 x 782.46 um (specification, section 8.2).
 ## Open items
 
 - Top parasitics: the eight serial lane nets carry no wire, since each port
-  lies on its PHY pin at the die edge, and sign-off's parasitics check counts
-  them as unannotated. This stands as a limit of the command (a `tool:` row),
-  tried again with signoff 1.6d on T5; `make phy-keepout` checks instead that
-  each port overlaps its PHY pin. It is the only reason the top is not
-  signed off.
+  lies on its PHY pin at the die edge, and sign-off's parasitics check
+  counts them as unannotated. This stands as a limit of the command (a
+  `tool:` row), tried again with signoff 1.6d in R1; `make phy-keepout`
+  checks instead that each port overlaps its PHY pin. It is the only reason
+  the top is not signed off, and the only failure of its release run.
 - Global routing leaves about 20 overflows in the routing row that straddles
   the PHY's north edge, where the PHY's obstruction halves the capacity that
   its parallel pins leave through. Five attempts (listed in run record T5)
@@ -88,26 +117,18 @@ the partition 877.44 x 782.46 um (specification, section 8.2).
 - The strict antenna reading finds two gates at 201.3 in the north corridor,
   within the 220 that may stand; T4's two PHY-band gates (405 and 570) were
   not traced by name, since T4's database was not kept.
+- Two revisions of the standard-cell Liberty are installed: the flow
+  platform's 0.1.3, which the flow, sign-off and every hand-off view use,
+  and the kit's own 0.1.4, which is slower. Flat timing with 0.1.4 still
+  closes (setup +0.054 ns, hold +0.019 ns), but with less margin; no stage
+  implements or signs off against 0.1.4 (run record R1, flat timing).
+- The hand-off check compares the top's Liberty with flat timing on the
+  sample bus and AXI4-Lite ports only, at the slow and fast corners; the
+  partition's Liberty, the scan and reset ports and the typical corner are
+  read back but not compared.
 - The locked `cells` limits are planned sizes with a 1.5 times allowance,
   which puts the bound at about twice each estimate. Measured sizes are
   given in the table above.
-
-- `make handoff` builds every hand-off view, and `make handoff-check` reads
-  them all back, but the top's own Liberty view (written by
-  `write_timing_model` from T5's layout) misses the flat timing of its ports
-  by up to 0.50 ns at the slow corner and 0.15 ns at the fast corner,
-  against a margin of 0.05 ns. The model's arrival at the sample bus
-  outputs is 0.50 ns later than the flat path, and its hold slack there is
-  as much higher, so the view is not safe for hold at the chip level. The
-  cause is not confirmed: neither the ports' driving cell, nor on-chip
-  variation, nor clock uncertainty in the session changed the view. The
-  view gives the sample bus outputs a pin capacitance of 0.046 to 0.094 pF,
-  which a timer adds to the load before it reads the view's delay tables.
-  In a trial copy of the slow view with that capacitance set to zero, the
-  setup figures of the outputs came within 0.08 ns of flat, but hold stayed
-  0.21 to 0.33 ns off, as did the inputs: the view appears to carry one set
-  of arcs, taken from the late paths, for early and late alike. The damaged
-  hand-off fails as it must (`runs/t5_handoff_check.txt`).
 
 ## RTL freeze
 
@@ -153,6 +174,18 @@ partition as a black box. Other targets:
 | `make project-checks` | flat timing, VDDA, PHY keep-out, scan shift and the strict antenna reading on the routed top, each also on a damaged case that must fail |
 | `make bench`, `coverage`, `site-mutants`, `top-mutants` | testbenches, coverage and mutants under `signoff` |
 | `make handoff`, `handoff-check` | GDS, abstract LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode of both levels, with the PHY's views, into `build/handoff/`; then every view read back and the top's Liberty held to its flat port timing |
+| `make flat-report` | flat timing of both levels, each corner and mode, with sign-off's parasitics; `FLAT_CELL_LIB_DIR` picks the standard-cell Liberty (default: the kit's revision 0.1.4) |
+
+To rebuild release 1.0 from committed files alone, from a clean checkout
+with an empty `build/`:
+
+    make signoff      # both levels to GDS, sign-off of each, project checks (82 min in R1)
+    make handoff      # hand-off views and their check (2 min in R1)
+    signoff run signoff/ulta_site.toml --release --out build/signoff/ulta_site_release
+    signoff run signoff/ulta_top.toml --release --out build/signoff/ulta_top_release
+
+The lock check applies only where sign-off finds the locked limits of the
+specification; elsewhere it reports that it does not apply.
 
 Each stage reruns when the content of its inputs changes. Build outputs go to
 `build/`. `tests/unit/` holds the unit testbenches written with each unit;
