@@ -17,15 +17,15 @@ unchanged.
 1. What was run
 ===============
 
-===========================================  ====================  =============================================
-Step                                         Time (UTC, 22 Dec)    Result
-===========================================  ====================  =============================================
-``make signoff`` in a clean checkout         20:21 to 21:43        exit 0 (``r1_make_signoff.txt``)
-``make handoff`` (runs ``handoff-check``)    21:43 to 21:45        exit 0 (``r1_handoff_check.txt``)
-``signoff run --release``, partition         after 21:45           ``SIGNOFF PASS`` (``release_site_signoff.txt``)
-``signoff run --release``, top               after 21:45           ``SIGNOFF FAIL`` on parasitics alone (``release_top_signoff.txt``)
-``make flat-report``, both Liberty revisions after the above       pass (``r1_flat_timing.rst``)
-===========================================  ====================  =============================================
+=========================================  ==================  ==================================================================
+Step                                       Time (UTC, 22 Dec)  Result
+=========================================  ==================  ==================================================================
+``make signoff`` in a clean checkout       20:21 to 21:43      exit 0 (``r1_make_signoff.txt``)
+``make handoff`` (runs ``handoff-check``)  21:43 to 21:45      exit 0 (``r1_handoff_check.txt``)
+``signoff run --release``, partition       after 21:45         ``SIGNOFF PASS`` (``release_site_signoff.txt``)
+``signoff run --release``, top             after 21:45         ``SIGNOFF FAIL`` on parasitics alone (``release_top_signoff.txt``)
+``make flat-report``, both revisions       after the above     pass (``r1_flat_timing.rst``)
+=========================================  ==================  ==================================================================
 
 ``make signoff`` built the PHY views, the partition to GDS and its views,
 the top to GDS with its two repair rounds, ran ``signoff --record`` at each
@@ -39,12 +39,12 @@ the lock check passes at both levels. signoff was version 1.6d.
 2. Verdicts
 ===========
 
-==========  ============================================  ==============================================
-Level       signoff run                                   signoff run --release
-==========  ============================================  ==============================================
-ulta_site   ``SIGNOFF PASS``, 28 passed                   ``SIGNOFF PASS``, 30 passed
-ulta_top    ``SIGNOFF OPEN``, 29 passed, open: parasitics ``SIGNOFF FAIL``, 31 passed, failed: parasitics
-==========  ============================================  ==============================================
+=========  =============================================  ===============================================
+Level      signoff run                                    signoff run --release
+=========  =============================================  ===============================================
+ulta_site  ``SIGNOFF PASS``, 28 passed                    ``SIGNOFF PASS``, 30 passed
+ulta_top   ``SIGNOFF OPEN``, 29 passed, open: parasitics  ``SIGNOFF FAIL``, 31 passed, failed: parasitics
+=========  =============================================  ===============================================
 
 The top's one open check is the parasitics row of ``signoff/pending``, a
 ``tool:`` row: the eight serial lane nets (``rx_p``, ``rx_n``) carry no
