@@ -15,7 +15,8 @@ gds   = "build/ulta_site/results/ihp-sg13g2/ulta_site/release_1_1/6_final.gds"
 [frozen]
 start  = "build/ulta_site/results/ihp-sg13g2/ulta_site/base/6_final.odb"
 keep   = ["logic", "placement", "clock_tree", "pins", "outline"]
-reason = "release 1.1 is an ECO on release 1.0's routed partition"
+except = ["spare_g*_sdfrbpq_*"]
+reason = "release 1.1 is an ECO on release 1.0's routed partition; its spare flip-flops are new registers off the clock tree, with every input tied low"
 
 # ECO targets
 [[goal]]

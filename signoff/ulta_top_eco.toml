@@ -8,7 +8,7 @@ design   = "designs/ulta_top_eco.json"
 patience = 4
 
 [files]
-synth = "build/ulta_top/results/ihp-sg13g2/ulta_top/release_1_1/1_2_yosys.v"
+synth = "build/ulta_top/results/ihp-sg13g2/ulta_top/release_1_1_synth/1_2_yosys.v"
 odb   = "build/ulta_top/results/ihp-sg13g2/ulta_top/release_1_1/6_final.odb"
 gds   = "build/ulta_top/results/ihp-sg13g2/ulta_top/release_1_1/6_final.gds"
 
@@ -23,7 +23,8 @@ lib  = { slow = "build/ulta_site/views_1_1/ulta_site_slow.lib", typical = "build
 [frozen]
 start  = "build/ulta_top/results/ihp-sg13g2/ulta_top/eco2/6_final.odb"
 keep   = ["placement", "clock_tree", "pins", "outline"]
-reason = "release 1.1 is an ECO on release 1.0's routed top"
+except = ["spare_g*_sdfrbpq_*"]
+reason = "release 1.1 is an ECO on release 1.0's routed top; its spare flip-flops are new registers off the clock tree, with every input tied low"
 
 # ECO targets
 [[goal]]
