@@ -19,72 +19,187 @@ specification and the function in the design specification.
 1. Hand-off views
 =================
 
-The repository builds every view from its own files with the installed
-tools. The table lists what ``make`` produces and where.
+``make handoff`` builds the views of both levels from their final databases
+with the installed tools and gathers them in ``build/handoff/``, one folder
+a block. It first builds the layouts of release 1.1 (``make eco-site-gds
+eco-site-views eco-top-gds``) and the PHY views, then runs ``make
+handoff-views`` and ``make handoff-check``, which start no layout stage of
+their own.
 
-==================================  ===================================================  ==================
-View                                Location under build/                                Target
-==================================  ===================================================  ==================
-Partition netlist, DEF, GDS (S5)    ulta_site/results/ihp-sg13g2/ulta_site/base/         make site-gds
-Partition abstract LEF              ulta_site/views/ulta_site.lef                         make site-views
-Partition Liberty, three corners    ulta_site/views/ulta_site_{slow,typ,fast}.lib         make site-views
-Top netlist, DEF, GDS (T5)          ulta_top/results/ihp-sg13g2/ulta_top/eco2/            make top-eco-gds
-PHY LEF and Liberty                 views/rxphy_x4/ (committed, generated)                make phy-views
-Constraints by mode                 constraints/ulta_{site,top}_{func,shift}.sdc          committed
-All of the above, with SPEF         handoff/                                              make handoff
-==================================  ===================================================  ==================
+1.1 Release inputs
+------------------
 
-``make handoff`` gathers the release views into ``build/handoff/``, one
-folder a block, as the following table lists. Each SPEF is sign-off's
-extraction at that corner.
+Release 1.1 is the default. Release 1.0 is gathered by setting the make
+variables in the following table to its inputs, which leaves its databases
+and views unchanged. The partition's results lie under
+``build/ulta_site/results/ihp-sg13g2/ulta_site/`` and the top's under
+``build/ulta_top/results/ihp-sg13g2/ulta_top/``.
+
+====================  ===========================  ==========================  ==========================
+Variable              Input                        Release 1.0                 Release 1.1
+====================  ===========================  ==========================  ==========================
+HANDOFF_SITE_RESULTS  partition database and GDS   folder ``base``             folder ``release_1_1``
+HANDOFF_SITE_VIEWS    partition LEF and Liberty    see below                   build/ulta_site/views_1_1
+HANDOFF_TOP_VARIANT   top database and GDS         folder ``eco2``             folder ``release_1_1``
+HANDOFF_SITE_CONFIG   partition extraction         signoff/ulta_site.toml      signoff/ulta_site_eco.toml
+HANDOFF_TOP_CONFIG    top extraction               signoff/ulta_top.toml       signoff/ulta_top_eco.toml
+====================  ===========================  ==========================  ==========================
+
+Release 1.0's partition LEF in ``build/ulta_site/views/`` has no antenna
+figures and fails the hand-off check. For release 1.0, HANDOFF_SITE_VIEWS
+must name a folder that holds its three Liberty views and a copy of its LEF
+written by ``scripts/lef_antenna.tcl``. The ``base`` and ``eco`` folders of
+the top hold the layouts that the repair rounds start from and must not be
+used.
+
+1.2 Contents
+------------
+
+The hand-off folders hold the following files. Each SPEF is sign-off's
+extraction at that corner. Each netlist is written from its level's
+database, so it contains the antenna diodes that the SPEF names, and leaves
+out the fill cells.
 
 =============  =====================================================================
 Folder         Files
 =============  =====================================================================
 ulta_top/      ``ulta_top.gds``, ``ulta_top.lef``, ``ulta_top_{slow,typ,fast}.lib``,
-               ``ulta_top.v`` (with the antenna diodes), ``ulta_top_{slow,typ,fast}.spef``,
+               ``ulta_top.v``, ``ulta_top_{slow,typ,fast}.spef``,
                ``ulta_top_{func,shift}.sdc``
-ulta_site/     ``ulta_site.gds``, ``ulta_site.lef``, ``ulta_site_{slow,typ,fast}.lib``,
-               ``ulta_site.v``, ``ulta_site_{slow,typ,fast}.spef``,
-               ``ulta_site_{func,shift}.sdc``
+ulta_site/     ``ulta_site.gds``, ``ulta_site.lef`` (with pin antenna figures),
+               ``ulta_site_{slow,typ,fast}.lib``, ``ulta_site.v``,
+               ``ulta_site_{slow,typ,fast}.spef``, ``ulta_site_{func,shift}.sdc``
 rxphy_x4/      ``rxphy_x4.lef``, three Liberty views and the behavioural model, as
                committed
 =============  =====================================================================
+
+1.3 Partition antenna figures
+-----------------------------
+
+Every signal pin in the partition's LEF carries the antenna figures of the
+net that it reaches inside the partition, taken from the LEF antenna models
+of the cells in the routed database. ANTENNAGATEAREA is the gate area of
+the cell inputs on that net, and ANTENNADIFFAREA the diffusion area of its
+drivers and antenna diodes. Every input has ANTENNAGATEAREA and every output
+ANTENNADIFFAREA. An SRAM pin that states its gate area for each layer counts
+with its largest figure. The inputs ``cfg_frac[5:0]`` reach no cell and carry
+ANTENNAGATEAREA 0. No partial metal area is given, so the top's antenna
+check counts no wire inside the partition.
+
+In release 1.0 the inputs reach 0.1092 to 2.9016 um² of gate, the largest
+being ``clk_core`` with two clock buffers, and the outputs drive with
+0.7068 to 0.7086 um² of diffusion. ``scan_in[0]`` also carries an antenna
+diode of 2.0154 um².
+
+1.4 Timing views
+----------------
 
 The top's Liberty views carry no on-chip variation and no clock
 uncertainty, which the chip's own constraints apply. Each is written in a
 session with only its own corner loaded, from the sign-off SPEF of that
 corner, and from a copy of the top's SDC without ``set_driving_cell`` and
-``set_load``: ``write_timing_model`` would count an input's driving cell
+``set_load``. ``write_timing_model`` would count an input's driving cell
 into every arc from it, the clock ports' included, and would put the SDC's
 output load into the output arcs beneath the chip's own load.
 
-``make handoff-check`` reads every view back into OpenROAD and OpenSTA and
-times the top's sample bus and AXI4-Lite ports twice, flat (netlist, SPEF,
-the partitions and macros by their Liberty) and by the top's own Liberty
-view, with the same bare constraints: ideal clocks at the ports, ideal
-drive, 0.01 pF on each output and zero external delays. The two must agree
-within a margin of 0.05 ns of slack in every port group at the slow and the
-fast corner. In run R1 they agree within 0.001 ns, and the damaged
-hand-off, whose slow view is the fast one, fails in five of six port
-groups (run record R1, hand-off check). The bare check's slacks are not
-budgets; its AXI4-Lite input hold of -0.117 ns (slow) and -0.075 ns (fast)
-means that, with the clock ideal at the port, an AXI4-Lite input must be
-held that long after the edge. Under the top's SDC, whose budgets count
-from the registers' mean clock arrival, every port passes.
+Each partition Liberty view is also written with only its own corner loaded
+and without the ports' driving cells, so the fast view keeps its own
+clock-to-output. Release 1.0's partition views were written from the flow's
+own extraction, whose capacitance is the same at every corner, whereas
+sign-off's extraction scales capacitance by 1.12 at the slow corner and by
+0.88 at the fast corner. Section 1.5 gives the difference that this makes.
 
 Every view is characterised with the standard-cell Liberty of the flow
 platform (revision 0.1.3), which the flow and sign-off read. The kit's own
-copy is revision 0.1.4 and is slower: flat timing with it gives the whole
+copy is revision 0.1.4 and is slower. Flat timing with it gives the whole
 design +0.054 ns of setup at the slow corner and +0.019 ns of hold at the
 fast corner, against +0.291 ns and +0.044 ns with 0.1.3 (run record R1,
-flat timing). Both pass; a chip that signs off with 0.1.4 has that much less
-margin in ``ulta_top``.
+flat timing). Both pass, but a chip that signs off with 0.1.4 has that much
+less margin in ``ulta_top``.
 
-The ``base`` and ``eco`` folders of the top hold the layouts that the repair
-rounds start from and must not be used. Each partition Liberty view is
-written in a session with only its own corner loaded and without the ports'
-driving cells, so the fast view keeps its own clock-to-output.
+1.5 Hand-off check
+------------------
+
+``make handoff-check`` reads every view back into OpenROAD and OpenSTA. It
+reads each level's netlist with its slow SPEF and both modes' SDC, and fails
+if the SPEF names a net or pin that the netlist lacks. It requires
+ANTENNAGATEAREA on every input of the partition's LEF, and writes the
+antenna figures again from the partition's database, which must give the
+same LEF. It then times the ports of each level at the slow and the fast
+corner twice, flat (netlist, sign-off SPEF, the SRAMs, and at the top the
+partitions and the PHY by their Liberty) and by the level's own Liberty
+view. Both are timed with the same bare constraints: ideal clocks at the
+ports, ideal drive, 0.01 pF on each output and zero external delays. The
+two must agree within a margin of 0.05 ns of slack in every check of every
+port group, and a check that has a path in one view only fails.
+
+Each level is timed in the mode under which its view was written. The top's
+view is written with ``scan_en`` and ``scan_mode`` at 0 and without a hold
+check on the resets, as its functional SDC sets them. The partition's is
+written as its flow times it, with ``scan_mode`` at 0 and ``scan_en`` free,
+whose setup belongs to shift mode. The port groups and the checks compared
+are as follows.
+
+=========  ==========================================  ========  ====================
+Level      Ports                                       Clock     Checks
+=========  ==========================================  ========  ====================
+ulta_top   sb_data, sb_valid, sb_ant, sb_frame         clk_core  max, min
+ulta_top   ``s_axi_*`` inputs, ``s_axi_*`` outputs     clk_axi   max, min
+ulta_top   scan_in[11:0], scan_out[11:0]               clk_core  max, min
+ulta_top   scan_in[12], scan_out[12]                   clk_axi   max, min
+ulta_top   rst_n                                       clk_core  max
+ulta_top   s_axi_aresetn                               clk_axi   max
+ulta_top   scan_en, scan_mode                          none      held at 0
+ulta_site  ``lane_*``, ``tl_*``, ``cfg_*`` inputs      clk_core  max, min
+ulta_site  ``smp_*``, ``sts_*`` outputs                clk_core  max, min
+ulta_site  scan_in[1:0], scan_out[1:0], rst_n          clk_core  max, min
+ulta_site  scan_en                                     clk_core  min
+ulta_site  scan_mode                                   none      held at 0
+=========  ==========================================  ========  ====================
+
+A check without a path must have none in both views. The check does not
+cover the following:
+
+- shift mode, because the Liberty views hold functional timing only, so a
+  chip-level analysis of shift must use the netlists and SPEF with the
+  shift SDC
+- the typical corner, whose views are only read back
+- the PHY's serial pins ``rx_p`` and ``rx_n``, which reach no register, and
+  the clock ports, whose insertion delay is part of every arc
+- an independent count of the antenna figures, which are written again by
+  the same script
+
+The check must also fail on four damaged copies that it makes itself. In
+two of them a level's slow Liberty is replaced by its fast one. In the
+third the gate area of ``lane_valid`` is removed from the partition's LEF,
+and in the fourth the ``lane_valid`` pin is removed from the abstract that
+the antenna figures are added to.
+
+``make handoff-check`` on release 1.0's views, with a partition LEF from
+``scripts/lef_antenna.tcl``, gave the following largest differences of
+Liberty slack less flat slack.
+
+=========  ======  ==========  ===================  ======
+Level      Corner  Difference  Check                Result
+=========  ======  ==========  ===================  ======
+ulta_top   slow    +0.003 ns   scan_out[12] max     pass
+ulta_top   fast    +0.003 ns   scan_out[12] max     pass
+ulta_site  slow    +0.058 ns   ``sts_*`` max        fail
+ulta_site  fast    -0.023 ns   ``sts_*`` max        pass
+=========  ======  ==========  ===================  ======
+
+The partition's slow view is optimistic on its status outputs (6.183 ns of
+slack by Liberty, 6.125 ns flat) because of the extraction difference of
+section 1.4. Timed flat with the flow's own extraction instead, its ports
+agree with the view within 0.001 ns at both corners. The damaged copies
+failed, the top's in 14 checks, the partition's in 10, and both antenna
+copies on ``lane_valid`` alone.
+
+The bare check's slacks are not budgets. A negative hold slack, such as
+-0.117 ns on the AXI4-Lite inputs or -0.989 ns on the top's scan inputs at
+the slow corner, means that with the clock ideal at the port the input must
+be held that long after the edge. Under each level's SDC, whose budgets
+count from the registers' mean clock arrival, every port passes.
 
 2. Outline and placement
 ========================

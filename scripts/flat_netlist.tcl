@@ -1,5 +1,5 @@
 # ============================================================================
-# flat_netlist.tcl: top netlist with antenna diodes for flat timing
+# flat_netlist.tcl: a level's netlist with its antenna diodes
 # ============================================================================
 
 read_db $::env(FLAT_ODB)

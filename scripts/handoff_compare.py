@@ -1,12 +1,10 @@
 #!/usr/bin/env python3
 # ============================================================================
-# handoff_compare.py: top Liberty view against flat timing, by port group
+# handoff_compare.py: a level's Liberty view against its flat port timing
 # ============================================================================
 
 import argparse
 import sys
-
-GROUPS = ('sample_bus_out', 'axi_in', 'axi_out')
 
 
 def read(path):
@@ -14,18 +12,23 @@ def read(path):
     with open(path) as handle:
         for line in handle:
             fields = line.split()
-            if len(fields) != 3:
+            if len(fields) != 3 or fields[1] not in ('max', 'min'):
                 raise SystemExit(f'{path}: unread line {line.rstrip()!r}')
-            slacks[(fields[0], fields[1])] = float(fields[2])
-    for group in GROUPS:
-        for delay in ('max', 'min'):
-            if (group, delay) not in slacks:
-                raise SystemExit(f'{path}: no {delay} slack for {group}')
+            if fields[2] == 'none':
+                slacks[(fields[0], fields[1])] = None
+                continue
+            try:
+                slacks[(fields[0], fields[1])] = float(fields[2])
+            except ValueError:
+                raise SystemExit(f'{path}: unread slack {line.rstrip()!r}')
+    if not slacks:
+        raise SystemExit(f'{path}: no port group')
     return slacks
 
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument('block')
     parser.add_argument('corner')
     parser.add_argument('flat')
     parser.add_argument('model')
@@ -34,19 +37,38 @@ def main():
 
     flat = read(args.flat)
     model = read(args.model)
+    if set(flat) != set(model):
+        raise SystemExit(f'{args.flat} and {args.model} list other port groups')
+    if all(slack is None for slack in flat.values()):
+        raise SystemExit(f'{args.flat}: no port group has a path')
+
     failed = 0
-    print(f"{'corner':<6} {'group':<16} {'check':<6} {'flat':>9} {'Liberty':>9} {'diff':>8}")
-    for group in GROUPS:
-        for delay in ('max', 'min'):
-            difference = model[(group, delay)] - flat[(group, delay)]
-            bad = abs(difference) > args.margin
-            failed += bad
-            print(f"{args.corner:<6} {group:<16} {delay:<6} {flat[(group, delay)]:9.3f} "
-                  f"{model[(group, delay)]:9.3f} {difference:+8.3f} {'FAIL' if bad else ''}")
+    largest = 0.0
+    print(f"{'level':<9} {'corner':<6} {'group':<16} {'check':<6} {'flat':>9} {'Liberty':>9} {'diff':>8}")
+    for group, delay in flat:
+        flat_slack = flat[(group, delay)]
+        model_slack = model[(group, delay)]
+        row = f'{args.block:<9} {args.corner:<6} {group:<16} {delay:<6}'
+        if flat_slack is None and model_slack is None:
+            print(f"{row} {'none':>9} {'none':>9} {'':>8}")
+            continue
+        if flat_slack is None or model_slack is None:
+            failed += 1
+            flat_text = 'none' if flat_slack is None else f'{flat_slack:.3f}'
+            model_text = 'none' if model_slack is None else f'{model_slack:.3f}'
+            print(f"{row} {flat_text:>9} {model_text:>9} {'':>8} FAIL")
+            continue
+        difference = model_slack - flat_slack
+        bad = abs(difference) > args.margin
+        failed += bad
+        largest = max(largest, abs(difference))
+        print(f"{row} {flat_slack:9.3f} {model_slack:9.3f} {difference:+8.3f} {'FAIL' if bad else ''}")
     if failed:
-        print(f'HANDOFF TIMING FAIL: {failed} port groups differ by more than {args.margin} ns at {args.corner}')
+        print(f'HANDOFF TIMING FAIL: {args.block} {args.corner}, {failed} checks differ by more '
+              f'than {args.margin} ns or are timed in one view only')
         return 1
-    print(f'HANDOFF TIMING PASS: {args.corner}, within {args.margin} ns')
+    print(f'HANDOFF TIMING PASS: {args.block} {args.corner}, largest difference {largest:.3f} ns, '
+          f'within {args.margin} ns')
     return 0
 
 
