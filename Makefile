@@ -204,7 +204,8 @@ include tests/unit/unit.mk
 # ----------------------------------------------------------------------------
 
 CHECKS_BUILD := build/checks
-TOP_FINAL    ?= build/ulta_top/results/ihp-sg13g2/ulta_top/eco2
+TOP_FINAL    ?= $(ECO_TOP_RESULTS)
+SITE_FINAL   ?= $(ECO_SITE_RESULTS)
 TECH_LEF     := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CELL_LEF     := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 STA          ?= sta
@@ -224,7 +225,7 @@ flat-timing:
 	FLAT_ODB=$(TOP_FINAL)/6_final.odb FLAT_NETLIST=$(FLAT_NETLIST) \
 	  $(OPENROAD) -no_init -exit scripts/flat_netlist.tcl > $(CHECKS_BUILD)/flat_netlist.log 2>&1
 	@for corner in slow fast; do \
-	  FLAT_CORNER=$$corner FLAT_TOP=$(TOP_FINAL) FLAT_TOP_NETLIST=$(FLAT_NETLIST) FLAT_SITE=$(SITE_RESULTS) \
+	  FLAT_CORNER=$$corner FLAT_TOP=$(TOP_FINAL) FLAT_TOP_NETLIST=$(FLAT_NETLIST) FLAT_SITE=$(SITE_FINAL) \
 	    $(STA) -no_init -exit scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_$$corner.log 2>&1; \
 	  status=$$?; \
 	  grep -E '^(pass|FAIL) |^flat_timing|^Error' $(CHECKS_BUILD)/flat_timing_$$corner.log; \
@@ -232,7 +233,7 @@ flat-timing:
 	done
 	sed -f $(FLAT_LATE_PHY)/rxphy_x4_slow.sed views/rxphy_x4/rxphy_x4_slow_1p08V_125C.lib \
 	  > $(CHECKS_BUILD)/rxphy_x4_late_slow.lib
-	! FLAT_CORNER=slow FLAT_TOP=$(TOP_FINAL) FLAT_TOP_NETLIST=$(FLAT_NETLIST) FLAT_SITE=$(SITE_RESULTS) FLAT_PHY_LIB=$(CHECKS_BUILD)/rxphy_x4_late_slow.lib \
+	! FLAT_CORNER=slow FLAT_TOP=$(TOP_FINAL) FLAT_TOP_NETLIST=$(FLAT_NETLIST) FLAT_SITE=$(SITE_FINAL) FLAT_PHY_LIB=$(CHECKS_BUILD)/rxphy_x4_late_slow.lib \
 	  $(STA) -no_init -exit scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_late_phy.log 2>&1
 	grep -q "^FAIL  PHY outputs to u_phy_if *max" $(CHECKS_BUILD)/flat_timing_late_phy.log
 	@echo "flat-timing: both corners pass, late PHY view fails"
@@ -248,7 +249,7 @@ flat-report:
 	@for corner in slow fast; do \
 	  case $$corner in slow) lib=slow_1p08V_125C;; fast) lib=fast_1p32V_m40C;; esac; \
 	  for mode in func shift; do \
-	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP=$(TOP_FINAL) FLAT_TOP_NETLIST=$(FLAT_NETLIST) FLAT_SITE=$(SITE_RESULTS) \
+	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP=$(TOP_FINAL) FLAT_TOP_NETLIST=$(FLAT_NETLIST) FLAT_SITE=$(SITE_FINAL) \
 	    FLAT_TOP_SPEF=$(SIGNOFF_OUT)/ulta_top/parasitics/$$lib.spef FLAT_SITE_SPEF=$(SIGNOFF_OUT)/ulta_site/parasitics/$$lib.spef \
 	      $(STA) -no_init -exit scripts/flat_report.tcl > $(FLAT_REPORT_BUILD)/$${mode}_$$corner.log 2>&1; \
 	    status=$$?; \
@@ -292,14 +293,14 @@ phy-keepout:
 # and the top
 SCAN_DAMAGED := tests/cases/scan_shift_damaged
 scan-shift:
-	scripts/scan_shift/scan_shift.sh $(CHECKS_BUILD)/scan_site ulta_site 2 $(SITE_RESULTS)/6_final.v
+	scripts/scan_shift/scan_shift.sh $(CHECKS_BUILD)/scan_site ulta_site 2 $(SITE_FINAL)/6_final.v
 	@mkdir -p $(CHECKS_BUILD)/scan_damaged
-	sed -f $(SCAN_DAMAGED)/ulta_site.sed $(SITE_RESULTS)/6_final.v > $(CHECKS_BUILD)/scan_damaged/ulta_site.v
-	! cmp -s $(SITE_RESULTS)/6_final.v $(CHECKS_BUILD)/scan_damaged/ulta_site.v
+	sed -f $(SCAN_DAMAGED)/ulta_site.sed $(SITE_FINAL)/6_final.v > $(CHECKS_BUILD)/scan_damaged/ulta_site.v
+	! cmp -s $(SITE_FINAL)/6_final.v $(CHECKS_BUILD)/scan_damaged/ulta_site.v
 	! scripts/scan_shift/scan_shift.sh $(CHECKS_BUILD)/scan_damaged/run ulta_site 2 \
 	  $(CHECKS_BUILD)/scan_damaged/ulta_site.v > $(CHECKS_BUILD)/scan_damaged.log 2>&1
 	grep -q "^SCAN SHIFT FAIL: 1 of 2 chains" $(CHECKS_BUILD)/scan_damaged.log
-	scripts/scan_shift/scan_shift.sh $(CHECKS_BUILD)/scan_top ulta_top 13 $(TOP_FINAL)/6_final.v $(SITE_RESULTS)/6_final.v
+	scripts/scan_shift/scan_shift.sh $(CHECKS_BUILD)/scan_top ulta_top 13 $(TOP_FINAL)/6_final.v $(SITE_FINAL)/6_final.v
 	@echo "scan-shift: partition passes, damaged partition fails, top passes"
 
 # ----------------------------------------------------------------------------
@@ -355,16 +356,26 @@ include flow/handoff.mk
 # Sign-off of both levels
 # ----------------------------------------------------------------------------
 
-# Every level from its sources to GDS, the repair stage included, then the
-# sign-off command at each level and the project's own checks. Each part
-# runs whatever the one before gave; the target fails if any part failed.
-# Each level's figures go to runs/signoff.csv.
+# Release 1.1: release 1.0's databases from the sources, the repair stage
+# included, then the ECO at each level, the sign-off command at each level
+# and the project's own checks. Each part runs whatever the one before gave;
+# the target fails if any part failed. Each level's figures go to
+# runs/signoff.csv.
 SIGNOFF_OUT := build/signoff
 
-.PHONY: signoff
-signoff: phy-views site-gds site-views top-eco-gds
+.PHONY: signoff signoff-1.0
+signoff: phy-views eco-site-gds eco-site-views eco-top-synth eco-top-gds
 	status=0; \
-	$(SIGNOFF) run signoff/ulta_site.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/ulta_site || status=1; \
-	$(SIGNOFF) run signoff/ulta_top.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/ulta_top || status=1; \
+	$(SIGNOFF) run signoff/ulta_site_eco.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/ulta_site || status=1; \
+	$(SIGNOFF) run signoff/ulta_top_eco.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/ulta_top || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
+	exit $$status
+
+# Release 1.0 alone, as run R1 signed it off
+signoff-1.0: phy-views site-gds site-views top-eco-gds
+	status=0; \
+	$(SIGNOFF) run signoff/ulta_site.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ulta_site_1_0 || status=1; \
+	$(SIGNOFF) run signoff/ulta_top.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ulta_top_1_0 || status=1; \
+	$(MAKE) --no-print-directory project-checks TOP_FINAL=$(TOP_ECO_RESULTS) SITE_FINAL=$(SITE_RESULTS) \
+	  CHECKS_BUILD=build/checks_1_0 || status=1; \
 	exit $$status

@@ -9,8 +9,10 @@ ECO_TOP_RESULTS  := build/ulta_top/results/ihp-sg13g2/ulta_top/$(ECO_VARIANT)
 
 .PHONY: eco-site eco-site-gds eco-site-views eco-top-synth eco-top eco-top-gds
 
-# Spare groups at this pitch in microns, at both levels
+# Spare groups at this pitch in microns, at both levels, their flip-flops on
+# a clock leaf whose driver lies within the reach
 ECO_SPARE_PITCH := 150
+ECO_SPARE_CLOCK_REACH := 100
 
 # Keeps a hash file, and so its date, while its content stays the same
 define eco_hash
@@ -25,7 +27,8 @@ eco-site-views: $(ECO_SITE_VIEWS)/ulta_site.lef
 # ulta_site: spare groups on the routed partition
 # ----------------------------------------------------------------------------
 
-ECO_SITE_SETTINGS := FLOW_VARIANT=$(ECO_VARIANT) ULTA_ROOT=$(CURDIR) ULTA_SPARE_PITCH=$(ECO_SPARE_PITCH)
+ECO_SITE_SETTINGS := FLOW_VARIANT=$(ECO_VARIANT) ULTA_ROOT=$(CURDIR) ULTA_SPARE_PITCH=$(ECO_SPARE_PITCH) \
+                     ULTA_SPARE_CLOCK_REACH=$(ECO_SPARE_CLOCK_REACH)
 
 $(SITE_BUILD)/$(ECO_VARIANT).sha256: $(SITE_BUILD)/route.sha256 FORCE
 	@echo "$(ECO_SITE_SETTINGS)" | sed 's| ULTA_ROOT=[^ ]*||' | sha256sum - $< eco/ulta_site.tcl eco/spares.tcl | sha256sum > $@.tmp
@@ -44,16 +47,24 @@ $(ECO_SITE_RESULTS)/6_final.odb: $(SITE_BUILD)/$(ECO_VARIANT).sha256 | $(SITE_RE
 $(ECO_SITE_RESULTS)/6_final.gds: $(ECO_SITE_RESULTS)/6_final.odb
 	$(SITE_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 
-# Views: Liberty one corner a session, as for release 1.0, and the abstract
+# Views: Liberty one corner a session, as for release 1.0, but from the
+# parasitics that sign-off extracts at that corner; the abstract as 1.0's
 # with its pins' antenna figures
-$(ECO_SITE_VIEWS)/ulta_site_%.lib: $(ECO_SITE_RESULTS)/6_final.odb
+ECO_SITE_RC := $(SITE_BUILD)/$(ECO_VARIANT)_rc
+
+$(ECO_SITE_RC)/parasitics/slow_1p08V_125C.spef: $(ECO_SITE_RESULTS)/6_final.odb
+	$(SIGNOFF) run signoff/ulta_site_eco.toml --only parasitics -j $(NUM_CORES) --out $(ECO_SITE_RC)
+
+$(ECO_SITE_VIEWS)/ulta_site_%.lib: $(ECO_SITE_RC)/parasitics/slow_1p08V_125C.spef eco/ulta_site_abstract.tcl
 	$(SITE_ORFS) FLOW_VARIANT=$(ECO_VARIANT) CORNERS=$* ULTA_ABSTRACT=1 \
 	  ULTA_VIEW_DIR=$(CURDIR)/$(ECO_SITE_VIEWS)/abstract_$* \
-	  RUN_SCRIPT=$(CURDIR)/flow/ulta_site/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$* run
+	  ULTA_VIEW_SPEF=$(CURDIR)/$(ECO_SITE_RC)/parasitics/$(call corner_suffix,$*).spef \
+	  RUN_SCRIPT=$(CURDIR)/eco/ulta_site_abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$* run
 	cp $(ECO_SITE_VIEWS)/abstract_$*/ulta_site_$*.lib $@
 
 $(ECO_SITE_VIEWS)/ulta_site.lef: $(ECO_SITE_VIEWS)/ulta_site_slow.lib $(ECO_SITE_VIEWS)/ulta_site_typ.lib \
                                  $(ECO_SITE_VIEWS)/ulta_site_fast.lib scripts/lef_antenna.tcl
+	cmp $(SITE_VIEWS)/ulta_site.lef $(ECO_SITE_VIEWS)/abstract_slow/ulta_site.lef
 	ANTENNA_ODB=$(ECO_SITE_RESULTS)/6_final.odb ANTENNA_LEF_IN=$(ECO_SITE_VIEWS)/abstract_slow/ulta_site.lef \
 	  ANTENNA_LEF_OUT=$@ $(OPENROAD) -no_init -exit scripts/lef_antenna.tcl > $(ECO_SITE_VIEWS)/lef_antenna.log 2>&1 || \
 	  { tail -5 $(ECO_SITE_VIEWS)/lef_antenna.log; exit 1; }
@@ -76,7 +87,8 @@ ECO_TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                  SITE_FAST_LIB=$(CURDIR)/$(ECO_SITE_VIEWS)/ulta_site_fast.lib \
                  SITE_GDS=$(CURDIR)/$(ECO_SITE_RESULTS)/6_final.gds
 
-ECO_TOP_SETTINGS := ULTA_SPARE_PITCH=$(ECO_SPARE_PITCH) ULTA_REVISION_MAJOR=1 ULTA_REVISION_MINOR=1
+ECO_TOP_SETTINGS := ULTA_SPARE_PITCH=$(ECO_SPARE_PITCH) ULTA_SPARE_CLOCK_REACH=$(ECO_SPARE_CLOCK_REACH) \
+                    ULTA_REVISION_MAJOR=1 ULTA_REVISION_MINOR=1
 
 eco-top-synth: $(ECO_TOP_SYNTH)/1_2_yosys.v
 eco-top: $(ECO_TOP_RESULTS)/6_final.odb

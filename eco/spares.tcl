@@ -2,7 +2,7 @@
 # spares.tcl: spare cell groups for metal-only fixes
 # ============================================================================
 
-# Group contents: master, count
+# Group contents: master, count. Flip-flops come apart, see below.
 set ::spare_contents {
   sg13g2_nand2_1    2
   sg13g2_nor2_1     2
@@ -12,21 +12,76 @@ set ::spare_contents {
   sg13g2_mux2_1     2
   sg13g2_inv_1      2
   sg13g2_buf_8      2
-  sg13g2_sdfrbpq_1  2
   sg13g2_tiehi      1
 }
+set ::spare_flop       sg13g2_sdfrbpq_1
+set ::spare_flop_count 2
 
-# Inputs a tie-low cell drives, within the Liberty fanout limit of 8
+# Inputs a net may drive: the Liberty fanout limit
 set ::spare_tie_fanout 8
 
+# Leaf nets of the clock tree: every clock net that reaches a register's
+# clock pin, with its driver's place and its load count
+proc clock_leaves {block} {
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads 0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+          incr sinks
+        }
+      }
+    }
+    if {$driver ne "" && $sinks > 0} {
+      lassign [$driver getLocation] x y
+      lappend leaves [list $net $x $y $loads]
+    }
+  }
+  return $leaves
+}
+
 # One group at (x, y) in DBU, its cells at that point until legalised.
-# Every input is tied low, the spare tie-high's output and every other
-# output stay open. Returns the new instances.
+# Every input is tied low, and the spare tie-high's output and every other
+# output stay open. The flip-flops' clock pins join the nearest clock leaf
+# whose driver lies within ULTA_SPARE_CLOCK_REACH microns and has room for
+# them, so that they are clocked and timed like any register. A group with
+# no such leaf holds no flip-flop. Returns the new instances.
 proc add_spare_group {block group x y} {
   set db [ord::get_db]
   set cells {}
   set inputs {}
-  foreach {master_name count} $::spare_contents {
+  set contents $::spare_contents
+
+  set reach [ord::microns_to_dbu $::env(ULTA_SPARE_CLOCK_REACH)]
+  set best -1
+  set best_distance $reach
+  set index 0
+  foreach leaf $::spare_leaves {
+    lassign $leaf net leaf_x leaf_y loads
+    set distance [expr {hypot($leaf_x - $x, $leaf_y - $y)}]
+    if {$loads + $::spare_flop_count <= $::spare_tie_fanout && $distance <= $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  set clock NULL
+  if {$best >= 0} {
+    lassign [lindex $::spare_leaves $best] clock leaf_x leaf_y loads
+    lset ::spare_leaves $best 3 [expr {$loads + $::spare_flop_count}]
+    lappend contents $::spare_flop $::spare_flop_count
+  }
+
+  foreach {master_name count} $contents {
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
       error "spares: no master $master_name"
@@ -39,11 +94,22 @@ proc add_spare_group {block group x y} {
       lappend cells $inst
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$mterm getSigType] eq "CLOCK"} {
+          $iterm connect $clock
+        } else {
           lappend inputs $iterm
         }
       }
     }
+  }
+  if {$clock ne "NULL"} {
+    puts [format "eco: group %s flip-flops on %s, driver %.1f um away" $group [$clock getName] \
+      [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  } else {
+    puts "eco: group $group has no clock leaf within reach and holds no flip-flop"
   }
 
   # Tie-low cells, each driving at most the fanout limit
@@ -138,6 +204,20 @@ proc place_new_cells {block cells} {
   if {$moved} {
     error "eco: $moved existing cells moved in legalisation"
   }
+}
+
+# Existing wires of the given nets are taken up, so that the router joins
+# their new pins
+proc take_up_wires {nets} {
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
 }
 
 # Nets of the given cells, supplies aside

@@ -23,6 +23,7 @@ foreach inst [$block getInsts] {
   }
 }
 set points [spare_grid $block $::env(ULTA_SPARE_PITCH) $blocked]
+set ::spare_leaves [clock_leaves $block]
 set spares {}
 set group 0
 foreach point $points {
@@ -39,8 +40,9 @@ global_connect
 
 # Routing of the new nets alone
 set nets [nets_of $spares]
+set rerouted [take_up_wires $nets]
 global_route -end_incremental -allow_congestion
-puts "eco: [llength $nets] new nets"
+puts "eco: [llength $nets] nets routed, $rerouted of them rerouted"
 route_eco $nets
 
 filler_placement $::env(FILL_CELLS)

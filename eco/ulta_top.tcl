@@ -265,6 +265,7 @@ foreach lower $sites {
   }
 }
 set points [spare_grid $block $::env(ULTA_SPARE_PITCH) $blocked]
+set ::spare_leaves [clock_leaves $block]
 
 # The north corridor above the partitions lies between grid lines
 set top_edge 0
@@ -309,14 +310,9 @@ set nets [dict create]
 foreach net [concat [nets_of $new_cells] $touched] {
   dict set nets [$net getName] $net
 }
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+set rerouted [take_up_wires [dict values $nets]]
 global_route -end_incremental -allow_congestion
-puts "eco: [dict size $nets] nets routed, [llength $touched] of them rerouted"
+puts "eco: [dict size $nets] nets routed, $rerouted of them rerouted"
 route_eco [dict values $nets]
 
 filler_placement $::env(FILL_CELLS)
