@@ -1,3 +1,67 @@
 # ============================================================================
 # sources.mk: release 1.1 sources patched from release 1.0
 # ============================================================================
+
+ECO_SOURCES   := build/release_1_1
+ECO_PATCHES   := $(sort $(wildcard eco/release_1_1/*.patch))
+ECO_ORIGINALS := $(sort $(shell find rtl model tb -type f))
+ECO_DESIGN    := designs/ulta_top_eco.json
+ECO_CONFIG    := signoff/ulta_top_eco.toml
+
+.PHONY: eco-sources eco-bench eco-coverage eco-mutants eco-xcheck
+
+# ----------------------------------------------------------------------------
+# Patched copy
+# ----------------------------------------------------------------------------
+
+eco-sources: $(ECO_SOURCES)/patched
+
+$(ECO_SOURCES)/sources.sha256: FORCE
+	@mkdir -p $(@D)
+	@test -n "$(ECO_PATCHES)" || { echo "eco-sources: no patches in eco/release_1_1"; exit 1; }
+	@sha256sum $(ECO_PATCHES) $(ECO_ORIGINALS) eco/sources.mk | sha256sum > $@.tmp
+	$(update_hash)
+
+# Patched in a scratch folder and moved into place whole, so that a patch
+# that does not apply leaves no half-patched copy behind
+$(ECO_SOURCES)/patched: $(ECO_SOURCES)/sources.sha256
+	rm -rf $(ECO_SOURCES)/scratch $(ECO_SOURCES)/rtl $(ECO_SOURCES)/model $(ECO_SOURCES)/tb $@
+	mkdir -p $(ECO_SOURCES)/scratch
+	cp -r rtl model tb $(ECO_SOURCES)/scratch/
+	@for patch_file in $(ECO_PATCHES); do \
+	  echo "patch $$patch_file"; \
+	  patch -s -p1 -F0 -N --no-backup-if-mismatch -r - -d $(ECO_SOURCES)/scratch < $$patch_file || \
+	    { echo "eco-sources: $$patch_file does not apply"; exit 1; }; \
+	done
+	mv $(ECO_SOURCES)/scratch/rtl $(ECO_SOURCES)/scratch/model $(ECO_SOURCES)/scratch/tb $(ECO_SOURCES)/
+	rmdir $(ECO_SOURCES)/scratch
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Benches, coverage and mutants of release 1.1
+# ----------------------------------------------------------------------------
+
+eco-bench: eco-sources
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out $(CI_OUT)/eco_bench
+
+eco-coverage: eco-sources
+	$(SIGNOFF) run $(ECO_CONFIG) --only coverage -j $(NUM_CORES) --out $(CI_OUT)/eco_coverage
+
+eco-mutants: eco-sources
+	$(SIGNOFF) run $(ECO_CONFIG) --only mutants -j $(NUM_CORES) --out $(CI_OUT)/eco_mutants
+
+# ----------------------------------------------------------------------------
+# Four-state reset check of release 1.1
+# ----------------------------------------------------------------------------
+
+ECO_XCHECK_BUILD := build/release_1_1/xcheck
+ECO_XCHECK_RTL    = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))")
+
+eco-xcheck: eco-sources
+	@test -n "$(PDK_ROOT)" || { echo "eco-xcheck: PDK_ROOT is not set"; exit 1; }
+	@mkdir -p $(ECO_XCHECK_BUILD)
+	$(XCHECK_IVERILOG) -o $(ECO_XCHECK_BUILD)/xcheck.vvp $(XCHECK_LIBS) $(ECO_XCHECK_RTL) $(XCHECK_TB) \
+	  > $(ECO_XCHECK_BUILD)/compile.log 2>&1 || { cat $(ECO_XCHECK_BUILD)/compile.log; exit 1; }
+	vvp -n $(ECO_XCHECK_BUILD)/xcheck.vvp > $(ECO_XCHECK_BUILD)/xcheck.log 2>&1 || { cat $(ECO_XCHECK_BUILD)/xcheck.log; exit 1; }
+	grep -q "^XCHECK PASS" $(ECO_XCHECK_BUILD)/xcheck.log
+	@echo "eco-xcheck: release 1.1 RTL passes"
