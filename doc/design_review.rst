@@ -116,3 +116,24 @@ specification and has its test.
      - high
      - Reads are issued one cycle ahead of the tick; latency recounted register by register (9 + 13 = 22); antenna 1 is measured from its own slot
      - top run workload: every word's output latency and the input threshold
+
+3. Release 1.1
+==============
+
+Release 1.1 changes the register map by ECO. The change is listed in the
+same form as the findings above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E1
+     - Software cannot tell release 1.1 from release 1.0, since no register holds the release
+     - medium
+     - REVISION at 0x00C reads 0x00000101, and a write to it is ignored with OKAY (interface specification 5.5); each bit is a tie cell with a spare of the other value beside it, for a metal-only change in a later release; release 1.0 answers 0x00C with SLVERR
+     - release 1.1 top bench (make eco-bench): every run reads REVISION after reset, every run with loop updates reads it while a correlation is busy, and workload and core_reset write it and read it back; release 1.1 mutants (make eco-mutants); layout sign-off run R2

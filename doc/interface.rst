@@ -217,6 +217,7 @@ Offset   Name             Type  Reset       Description
 0x000    ID               RO    554C5441    block identifier
 0x004    SITE_ENABLE      RW    00000000    bits 3:0 enable sites 3 to 0
 0x008    PHY_CTRL         RW    00000000    bits 19:0 drive the PHY's ctl[19:0]
+0x00C    REVISION         RO    00000101    release number, see 5.5
 0x010    TL_LOAD          RW    00000000    timeline value to load
 0x014    TL_CTRL          RW    00000000    bit 0 LOAD, bit 1 LOADED (RO)
 0x018    TL_NOW           RO    00000000    timeline value at the read
@@ -288,3 +289,33 @@ zeroed and bit 31 held (the update left the delay equal to what it was, for
 example at a flagged peak or a gain of 0). ``OFFSET``,
 ``PEAK`` and ``CAPTURE_TL`` are written together at each update. Site 0's
 ``OFFSET`` and ``PEAK`` read 0.
+
+5.5 Revision
+------------
+
+``REVISION`` holds the release of the design, with the major number in bits
+15:8 and the minor number in bits 7:0. Bits 31:16 read 0. Release 1.1 reads
+0x00000101. A write is answered with OKAY and ignored, as for ``ID``. Release
+1.0 has no ``REVISION`` register and answers a read or write of 0x00C with
+SLVERR (read data 0), which software can take as release 1.0.
+
+The value is not held in flip-flops. Each of bits 15:0 comes from a tie cell
+of its own placed beside the read data register, and a tie cell of the other
+value is placed next to it with its output open. A later release can then
+change any bit by moving one connection in metal, with no cell added, moved
+or removed. The cells of bit *b* (0 to 15) are named as follows.
+
+==============  ======================================  ===============================================
+Instance        Cell                                    Connection
+==============  ======================================  ===============================================
+rev_tie_<b>     sg13g2_tiehi for a 1, sg13g2_tielo      drives rev_or_<b>
+                for a 0
+rev_alt_<b>     the other of sg13g2_tiehi and           output open
+                sg13g2_tielo
+rev_or_<b>      sg13g2_a21o_1                           ANDs the REVISION select with the tie and ORs
+                                                        the result into the next value of read data
+                                                        bit *b*
+==============  ======================================  ===============================================
+
+To change bit *b*, the input of ``rev_or_<b>`` is disconnected from
+``rev_tie_<b>`` and connected to ``rev_alt_<b>``.

@@ -72,11 +72,18 @@ The RTL is frozen at commit 312c825, whose last change registers the AXI
 request address in ``clk_core`` before the register file decodes it. A later
 change to the RTL needs a reason from a report, a review or a failing test.
 
-One change has been made since. Run T4's electrical report put three capture
+Two changes have been made since. Run T4's electrical report put three capture
 SRAM inputs over their slew limit, at the end of nets of about 330 um from a
 shared set of address flip-flops. Each capture SRAM now has its own address
 and write-enable flip-flops, kept apart through synthesis, and the top's
 ``clk_core`` flip-flops take a fourth scan chain with its own scan ports.
+
+Release 1.1 adds the read-only ``REVISION`` register at 0x00C (interface
+specification, section 5.5), because software must be able to tell releases
+apart. It is made by ECO on the routed databases of release 1.0 (commit
+ba20a48). The frozen RTL and testbench stay as they are, and the changes to
+the register file, the reference model and the top testbench are kept as
+patches that the build applies to a copy of them.
 
 2. Clocks, resets and modes
 ===========================
