@@ -112,7 +112,8 @@ top-mutants:
 
 .PHONY: ci ci-early
 
-ci: check-phy-views xcheck unit unit-case bench coverage site-mutants top-mutants site-place ci-early top-early
+ci: check-phy-views xcheck unit unit-case bench coverage site-mutants top-mutants site-place ci-early top-early \
+    eco-xcheck eco-bench eco-coverage eco-mutants
 
 .PHONY: coverage site-coverage top-coverage
 coverage: site-coverage top-coverage

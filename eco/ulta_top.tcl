@@ -75,16 +75,18 @@ proc find_flop {block name} {
 }
 
 # A net carrying the signal of the given net with room for one more load:
-# the net itself, or one that a buffer of it drives
-proc tap_net {net} {
+# the net itself, or one that a buffer of it drives. Where every such net is
+# full, a new buffer takes over one load of the net, a scan data input
+# where there is one, since shift paths have time to spare.
+proc tap_net {block net} {
   set queue [list $net]
   while {[llength $queue]} {
     set queue [lassign $queue candidate]
-    set loads 0
+    set loads {}
     set next {}
     foreach iterm [$candidate getITerms] {
       if {[$iterm isInputSignal]} {
-        incr loads
+        lappend loads $iterm
         set inst [$iterm getInst]
         if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
           set out [[$inst findITerm X] getNet]
@@ -94,12 +96,33 @@ proc tap_net {net} {
         }
       }
     }
-    if {$loads < $::spare_tie_fanout} {
+    if {[llength $loads] < $::spare_tie_fanout} {
       return $candidate
     }
     lappend queue {*}$next
   }
-  error "eco: no net of [$net getName] with room for a load"
+
+  set moved ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
+      set moved $iterm
+    }
+  }
+  if {$moved eq ""} {
+    error "eco: no net of [$net getName] with room for a load, and no scan input to move"
+  }
+  set name "rev_tap_[regsub -all {[^A-Za-z0-9]+} [$net getName] _]"
+  set name [string trimright $name _]
+  lassign [[$moved getInst] getLocation] x y
+  set buffer [new_cell $block sg13g2_buf_2 $name $x $y]
+  [$buffer findITerm A] connect $net
+  set tap [odb::dbNet_create $block $name]
+  [$buffer findITerm X] connect $tap
+  $moved disconnect
+  $moved connect $tap
+  lappend ::touched $net
+  puts "eco: [$net getName] is full; $name takes over [[$moved getInst] getName]/SCD"
+  return $tap
 }
 
 proc new_cell {block master_name name x y} {
@@ -126,7 +149,7 @@ proc attach {inst pin net} {
 
 set revision [expr {($::env(ULTA_REVISION_MAJOR) << 8) | $::env(ULTA_REVISION_MINOR)}]
 set patch_cells {}
-set touched {}
+set ::touched {}
 
 # Read data and response flops, and the patch around their centre
 set data_flops {}
@@ -151,10 +174,10 @@ for {set bit 2} {$bit < 12} {incr bit} {
   if {$net eq "NULL"} {
     error "eco: no net reg_addr\[$bit\]"
   }
-  dict set address $bit [tap_net $net]
+  dict set address $bit [tap_net $block $net]
 }
-set read  [tap_net [$block findNet reg_read]]
-set write [tap_net [$block findNet reg_write]]
+set read  [tap_net $block [$block findNet reg_read]]
+set write [tap_net $block [$block findNet reg_write]]
 
 set cell [new_cell $block sg13g2_nor4_1 rev_decode_high $centre_x $centre_y]
 foreach pin {A B C D} bit {11 10 9 8} {
@@ -198,7 +221,7 @@ attach $cell B_N $old
 $d_pin disconnect
 connect_new $block $cell Y rev_error_next
 $d_pin connect [$block findNet rev_error_next]
-lappend touched $old
+lappend ::touched $old
 
 # Value bits: each from a tie cell of its own, with one of the other value
 # beside it and its output open, so that a later release changes the value
@@ -228,12 +251,12 @@ for {set bit 0} {$bit < 16} {incr bit} {
   $d_pin disconnect
   connect_new $block $cell X rev_next_$bit
   $d_pin connect [$block findNet rev_next_$bit]
-  lappend touched $old
+  lappend ::touched $old
 }
 foreach bit [dict keys $address] {
-  lappend touched [dict get $address $bit]
+  lappend ::touched [dict get $address $bit]
 }
-lappend touched $read $write
+lappend ::touched $read $write
 puts [format "eco: REVISION 0x%08x, %d cells" $revision [llength $patch_cells]]
 
 # ----------------------------------------------------------------------------
@@ -307,7 +330,7 @@ place_new_cells $block $new_cells
 global_connect
 
 set nets [dict create]
-foreach net [concat [nets_of $new_cells] $touched] {
+foreach net [concat [nets_of $new_cells] $::touched] {
   dict set nets [$net getName] $net
 }
 set rerouted [take_up_wires [dict values $nets]]

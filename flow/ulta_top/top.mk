@@ -121,7 +121,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/grt.sha256 | $(TOP_RESULTS)/4_cts.odb
 
 # Detailed routing, antenna repair, fill cells and the final database
 $(TOP_BUILD)/route.sha256: $(TOP_BUILD)/grt.sha256 FORCE
-	@sha256sum $< | sha256sum > $@.tmp
+	@sha256sum $< | sed 's| $(TOP_ROOT)/| |' | sha256sum > $@.tmp
 	$(top_hash)
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_BUILD)/route.sha256 | $(TOP_RESULTS)/5_1_grt.odb
