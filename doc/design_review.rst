@@ -120,8 +120,8 @@ specification and has its test.
 3. Release 1.1
 ==============
 
-Release 1.1 changes the register map by ECO. The change is listed in the
-same form as the findings above.
+Release 1.1 changes the register map by ECO and adds spare cells to both
+levels. The changes are listed in the same form as the findings above.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,8 @@ same form as the findings above.
      - medium
      - REVISION at 0x00C reads 0x00000101, and a write to it is ignored with OKAY (interface specification 5.5); each bit is a tie cell with a spare of the other value beside it, for a metal-only change in a later release; release 1.0 answers 0x00C with SLVERR
      - release 1.1 top bench (make eco-bench): every run reads REVISION after reset, every run with loop updates reads it while a correlation is busy, and workload and core_reset write it and read it back; release 1.1 mutants (make eco-mutants); layout sign-off run R2
+   * - E2
+     - A later fix cannot be made in metal alone, since neither level carries spare cells
+     - medium
+     - Spare groups at both levels on a 150 um grid, with every row within 150 um of a group outside the channels between partitions (specification, section 8.4)
+     - layout sign-off run R2 (frozen, structure, constrained and electrical at both levels); spare reach report of eco/spare_reach.tcl in run record R2

@@ -590,6 +590,69 @@ lane pins near the end nearer the PHY and sample pins nearer the north. Its
 size comes from 54% starting utilisation at the first synthesis. Signals use
 Metal1 to Metal5, with TopMetal1 straps as its supply pins.
 
+8.4 Spare cells
+---------------
+
+From release 1.1 both levels carry spare cells, so that a later fix can be
+made in metal alone. Spares come in groups. A group contains the following
+cells, all of them named ``spare_g<NN>_<cell>_<k>``, where *NN* numbers the
+group within its level and *k* the cell within the group (for example
+``spare_g07_nand2_1``).
+
+====================  =====  ================================================
+Cell                  Count  Connection
+====================  =====  ================================================
+sg13g2_nand2_1        2      inputs tied low, output open
+sg13g2_nor2_1         2      inputs tied low, output open
+sg13g2_and2_1         2      inputs tied low, output open
+sg13g2_or2_1          2      inputs tied low, output open
+sg13g2_xor2_1         2      inputs tied low, output open
+sg13g2_mux2_1         2      inputs tied low, output open
+sg13g2_inv_1          2      input tied low, output open
+sg13g2_buf_8          2      input tied low, output open
+sg13g2_sdfrbpq_1      0-4    clock on a leaf of the clock tree, other inputs
+                             tied low (held in reset), output open
+sg13g2_tiehi          1      output open, a spare high level
+sg13g2_tielo          4-6    each drives at most eight of the tied inputs
+====================  =====  ================================================
+
+Every input is tied, so no spare draws current from a floating gate, and
+every output is left open for the fix to use. The flip-flops' clock pins join
+the clock-tree leaf whose driver lies within 100 um of the group and has room
+for the most of them under the fanout limit of 8, so that they are clocked
+and timed as any other register and a fix needs no new clock wiring. A group
+holds as many flip-flops as that leaf has room for, up to four, and none
+where no leaf within reach has room for two. The flip-flops are on no scan
+chain.
+
+Groups stand on a grid of 150 um pitch, offset half a pitch from the core's
+lower left corner, and a further group is added wherever a row lies more
+than 150 um from every group. No group stands in a partition, in the PHY's
+30 um halo, in an SRAM or its halo, or in the channel between two
+partitions. At the top a line of groups also runs along the north corridor.
+Each group's cells are placed in free rows around its point, where fill
+cells stood, and no other cell moves.
+
+The spares add the following, measured on the layouts of release 1.1 (run
+R2). A fix "near logic" is one made at a row point with logic cells within
+20 um, and its reach is the distance to the farthest of the nearest groups
+that together hold 50 gates and 10 flip-flops.
+
+=========  ======  =====  ==========  ==========  ==============  ===============
+Level      Groups  Cells  Flip-flops  Area (um2)  Nearest group   50 gates and 10
+                                                  at most (um)    flip-flops (um)
+=========  ======  =====  ==========  ==========  ==============  ===============
+ulta_site  24      622    78          10,643      108.7           288.3
+ulta_top   55      1,390  156         22,854      130.9           824.2
+=========  ======  =====  ==========  ==========  ==============  ===============
+
+The partition's figures are for each of its four instances. The worst fix
+reach at the top lies at the west end of the north corridor, where few
+clock leaves have room and most corridor groups hold no flip-flop. The rows
+in the channels between partitions hold top-level logic (about 1,070 cells)
+but no group, so a point there lies up to 850.8 um from a group, and a fix in
+a channel takes its cells from the central column or the corridor.
+
 9. Derivations
 ==============
 

@@ -9,9 +9,11 @@ ECO_TOP_RESULTS  := build/ulta_top/results/ihp-sg13g2/ulta_top/$(ECO_VARIANT)
 
 .PHONY: eco-site eco-site-gds eco-site-views eco-top-synth eco-top eco-top-gds
 
-# Spare groups at this pitch in microns, at both levels, their flip-flops on
-# a clock leaf whose driver lies within the reach
-ECO_SPARE_PITCH := 150
+# Spare groups at this pitch in microns at both levels, and more wherever
+# a row lies farther than the reach from every group; their flip-flops on a
+# clock leaf whose driver lies within the clock reach
+ECO_SPARE_PITCH       := 150
+ECO_SPARE_REACH       := 150
 ECO_SPARE_CLOCK_REACH := 100
 
 # Keeps a hash file, and so its date, while its content stays the same
@@ -28,7 +30,7 @@ eco-site-views: $(ECO_SITE_VIEWS)/ulta_site.lef
 # ----------------------------------------------------------------------------
 
 ECO_SITE_SETTINGS := FLOW_VARIANT=$(ECO_VARIANT) ULTA_ROOT=$(CURDIR) ULTA_SPARE_PITCH=$(ECO_SPARE_PITCH) \
-                     ULTA_SPARE_CLOCK_REACH=$(ECO_SPARE_CLOCK_REACH)
+                     ULTA_SPARE_REACH=$(ECO_SPARE_REACH) ULTA_SPARE_CLOCK_REACH=$(ECO_SPARE_CLOCK_REACH)
 
 $(SITE_BUILD)/$(ECO_VARIANT).sha256: $(SITE_BUILD)/route.sha256 FORCE
 	@echo "$(ECO_SITE_SETTINGS)" | sed 's| ULTA_ROOT=[^ ]*||' | sha256sum - $< eco/ulta_site.tcl eco/spares.tcl | sha256sum > $@.tmp
@@ -87,7 +89,7 @@ ECO_TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                  SITE_FAST_LIB=$(CURDIR)/$(ECO_SITE_VIEWS)/ulta_site_fast.lib \
                  SITE_GDS=$(CURDIR)/$(ECO_SITE_RESULTS)/6_final.gds
 
-ECO_TOP_SETTINGS := ULTA_SPARE_PITCH=$(ECO_SPARE_PITCH) ULTA_SPARE_CLOCK_REACH=$(ECO_SPARE_CLOCK_REACH) \
+ECO_TOP_SETTINGS := ULTA_SPARE_PITCH=$(ECO_SPARE_PITCH) ULTA_SPARE_REACH=$(ECO_SPARE_REACH) ULTA_SPARE_CLOCK_REACH=$(ECO_SPARE_CLOCK_REACH) \
                     ULTA_REVISION_MAJOR=1 ULTA_REVISION_MINOR=1
 
 eco-top-synth: $(ECO_TOP_SYNTH)/1_2_yosys.v

@@ -4,13 +4,22 @@
 
 # Prints the spare cells by master, their area, and the largest distance
 # from any point of a row to the nearest group's centre, sampled on a
-# SPARE_STEP grid (microns). Rows in the channels between partitions are
-# reported apart, since no group may stand there.
+# SPARE_STEP grid (microns). For a fix of SPARE_FIX_GATES gates and
+# SPARE_FIX_FLOPS flip-flops it also gives the largest distance to the
+# farthest group that such a fix needs, taking the nearest first, over the
+# row points with logic cells within 20 um (a fix is made where logic is).
+# Rows in
+# the channels between partitions are reported apart, since no group may
+# stand there.
 read_db $::env(SPARE_ODB)
 set block [ord::get_db_block]
 set step [ord::microns_to_dbu [expr {[info exists ::env(SPARE_STEP)] ? $::env(SPARE_STEP) : 5.0}]]
 
+set fix_gates [expr {[info exists ::env(SPARE_FIX_GATES)] ? $::env(SPARE_FIX_GATES) : 50}]
+set fix_flops [expr {[info exists ::env(SPARE_FIX_FLOPS)] ? $::env(SPARE_FIX_FLOPS) : 10}]
 set groups [dict create]
+set gates [dict create]
+set flops [dict create]
 set masters [dict create]
 set area 0.0
 foreach inst [$block getInsts] {
@@ -20,13 +29,23 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend groups $group [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   dict incr masters [[$inst getMaster] getName]
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_*df* $master]} {
+    dict incr flops $group
+  } elseif {![string match sg13g2_tie* $master]} {
+    dict incr gates $group
+  }
   set area [expr {$area + [ord::dbu_to_microns [$box getDX]] * [ord::dbu_to_microns [$box getDY]]}]
 }
 if {[dict size $groups] == 0} {
   error "spare_reach: no spare groups in $::env(SPARE_ODB)"
 }
 set centres {}
+set group_gates {}
+set group_flops {}
 dict for {group points} $groups {
+  lappend group_gates [expr {[dict exists $gates $group] ? [dict get $gates $group] : 0}]
+  lappend group_flops [expr {[dict exists $flops $group] ? [dict get $flops $group] : 0}]
   set x 0
   set y 0
   foreach point $points {
@@ -41,6 +60,32 @@ dict for {master count} $masters {
   incr cells $count
 }
 puts [format "spare_reach: %d groups, %d cells, %.1f um2" [dict size $groups] $cells $area]
+
+# Bins of 20 um that hold logic cells, fill, taps and spares aside
+set bin [ord::microns_to_dbu 20.0]
+set logic [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match spare_* [$inst getName]] ||
+      [regexp {sg13g2_(fill|decap|antenna)} [$master getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict set logic "[expr {$x / $bin}],[expr {$y / $bin}]" 1
+}
+
+proc near_logic {x y} {
+  set column [expr {$x / $::bin}]
+  set row [expr {$y / $::bin}]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      if {[dict exists $::logic "[expr {$column + $dx}],[expr {$row + $dy}]"]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
 
 # Partitions and the channels between them
 set macros {}
@@ -67,8 +112,24 @@ proc inside {x y box} {
   return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
 }
 
+# Distance to the farthest of the nearest groups that together hold count
+# cells of a kind
+proc reach_for {distances holdings count} {
+  set order [lsort -real -indices $distances]
+  set held 0
+  foreach index $order {
+    incr held [lindex $holdings $index]
+    if {$held >= $count} {
+      return [lindex $distances $index]
+    }
+  }
+  return 1e30
+}
+
 set worst 0.0
 set worst_at ""
+set fix_worst 0.0
+set fix_at ""
 set channel_worst 0.0
 foreach row [$block getRows] {
   set bounds [$row getBBox]
@@ -85,11 +146,15 @@ foreach row [$block getRows] {
       continue
     }
     set nearest 1e30
+    set distances {}
     foreach centre $centres {
       set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
       set nearest [expr {min($nearest, $distance)}]
+      lappend distances $distance
     }
     set nearest [expr {$nearest / double([$block getDbUnitsPerMicron])}]
+    set fix [expr {max([reach_for $distances $group_gates $fix_gates],
+                       [reach_for $distances $group_flops $fix_flops]) / double([$block getDbUnitsPerMicron])}]
     set in_channel 0
     foreach box $channels {
       if {[inside $x $y $box]} {
@@ -98,13 +163,21 @@ foreach row [$block getRows] {
     }
     if {$in_channel} {
       set channel_worst [expr {max($channel_worst, $nearest)}]
-    } elseif {$nearest > $worst} {
-      set worst $nearest
-      set worst_at [format "%.1f %.1f" [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    } else {
+      if {$nearest > $worst} {
+        set worst $nearest
+        set worst_at [format "%.1f %.1f" [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      }
+      if {[near_logic $x $y] && $fix > $fix_worst} {
+        set fix_worst $fix
+        set fix_at [format "%.1f %.1f" [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      }
     }
   }
 }
 puts [format "spare_reach: farthest row point %.1f um from a group, at %s" $worst $worst_at]
+puts [format "spare_reach: a fix of %d gates and %d flip-flops finds them within %.1f um of any row point near logic, at %s" \
+  $fix_gates $fix_flops $fix_worst $fix_at]
 if {[llength $channels]} {
   puts [format "spare_reach: farthest channel row point %.1f um from a group" $channel_worst]
 }

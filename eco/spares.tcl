@@ -14,8 +14,9 @@ set ::spare_contents {
   sg13g2_buf_8      2
   sg13g2_tiehi      1
 }
-set ::spare_flop       sg13g2_sdfrbpq_1
-set ::spare_flop_count 2
+set ::spare_flop     sg13g2_sdfrbpq_1
+set ::spare_flop_min 2
+set ::spare_flop_max 4
 
 # Inputs a net may drive: the Liberty fanout limit
 set ::spare_tie_fanout 8
@@ -53,23 +54,30 @@ proc clock_leaves {block} {
 # Every input is tied low, and the spare tie-high's output and every other
 # output stay open. The flip-flops' clock pins join the nearest clock leaf
 # whose driver lies within ULTA_SPARE_CLOCK_REACH microns and has room for
-# them, so that they are clocked and timed like any register. A group with
-# no such leaf holds no flip-flop. Returns the new instances.
+# at least two more loads, so that they are clocked and timed like any
+# register. A group holds as many flip-flops as that leaf has room for, up
+# to four, and none where no leaf has room. Returns the new instances.
 proc add_spare_group {block group x y} {
   set db [ord::get_db]
   set cells {}
   set inputs {}
   set contents $::spare_contents
 
+  # The leaf within reach with room for the most flip-flops, the nearest
+  # of those
   set reach [ord::microns_to_dbu $::env(ULTA_SPARE_CLOCK_REACH)]
   set best -1
+  set best_room 0
   set best_distance $reach
   set index 0
   foreach leaf $::spare_leaves {
     lassign $leaf net leaf_x leaf_y loads
     set distance [expr {hypot($leaf_x - $x, $leaf_y - $y)}]
-    if {$loads + $::spare_flop_count <= $::spare_tie_fanout && $distance <= $best_distance} {
+    set room [expr {min($::spare_flop_max, $::spare_tie_fanout - $loads)}]
+    if {$room >= $::spare_flop_min && $distance <= $reach &&
+        ($room > $best_room || ($room == $best_room && $distance < $best_distance))} {
       set best $index
+      set best_room $room
       set best_distance $distance
     }
     incr index
@@ -77,8 +85,9 @@ proc add_spare_group {block group x y} {
   set clock NULL
   if {$best >= 0} {
     lassign [lindex $::spare_leaves $best] clock leaf_x leaf_y loads
-    lset ::spare_leaves $best 3 [expr {$loads + $::spare_flop_count}]
-    lappend contents $::spare_flop $::spare_flop_count
+    set flops [expr {min($::spare_flop_max, $::spare_tie_fanout - $loads)}]
+    lset ::spare_leaves $best 3 [expr {$loads + $flops}]
+    lappend contents $::spare_flop $flops
   }
 
   foreach {master_name count} $contents {
@@ -106,7 +115,7 @@ proc add_spare_group {block group x y} {
     }
   }
   if {$clock ne "NULL"} {
-    puts [format "eco: group %s flip-flops on %s, driver %.1f um away" $group [$clock getName] \
+    puts [format "eco: group %s %d flip-flops on %s, driver %.1f um away" $group $flops [$clock getName] \
       [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   } else {
     puts "eco: group $group has no clock leaf within reach and holds no flip-flop"
@@ -139,6 +148,30 @@ proc spare_grid {block pitch blocked} {
   for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
     for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
       if {[spare_point_free $block $x $y $blocked]} {
+        lappend points [list $x $y]
+      }
+    }
+  }
+  return $points
+}
+
+# Further points wherever a row lies farther than radius (microns) from
+# every point so far, scanning each row in steps of a tenth of the radius
+proc spare_cover {block points blocked radius} {
+  set reach [ord::microns_to_dbu $radius]
+  set step [expr {$reach / 10}]
+  foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    set y [expr {([$bounds yMin] + [$bounds yMax]) / 2}]
+    for {set x [expr {[$bounds xMin] + $step / 2}]} {$x < [$bounds xMax]} {incr x $step} {
+      set covered 0
+      foreach point $points {
+        if {hypot([lindex $point 0] - $x, [lindex $point 1] - $y) <= $reach} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered && [spare_point_free $block $x $y $blocked]} {
         lappend points [list $x $y]
       }
     }

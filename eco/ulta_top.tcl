@@ -74,11 +74,11 @@ proc find_flop {block name} {
   return $inst
 }
 
-# A net carrying the signal of the given net with room for one more load:
+# A net carrying the signal of the given net with room for the needed loads:
 # the net itself, or one that a buffer of it drives. Where every such net is
 # full, a new buffer takes over one load of the net, a scan data input
 # where there is one, since shift paths have time to spare.
-proc tap_net {block net} {
+proc tap_net {block net needed} {
   set queue [list $net]
   while {[llength $queue]} {
     set queue [lassign $queue candidate]
@@ -96,7 +96,7 @@ proc tap_net {block net} {
         }
       }
     }
-    if {[llength $loads] < $::spare_tie_fanout} {
+    if {[llength $loads] + $needed <= $::spare_tie_fanout} {
       return $candidate
     }
     lappend queue {*}$next
@@ -116,7 +116,7 @@ proc tap_net {block net} {
   lassign [[$moved getInst] getLocation] x y
   set buffer [new_cell $block sg13g2_buf_2 $name $x $y]
   [$buffer findITerm A] connect $net
-  set tap [odb::dbNet_create $block $name]
+  set tap [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm X] connect $tap
   $moved disconnect
   $moved connect $tap
@@ -174,10 +174,10 @@ for {set bit 2} {$bit < 12} {incr bit} {
   if {$net eq "NULL"} {
     error "eco: no net reg_addr\[$bit\]"
   }
-  dict set address $bit [tap_net $block $net]
+  dict set address $bit [tap_net $block $net 1]
 }
-set read  [tap_net $block [$block findNet reg_read]]
-set write [tap_net $block [$block findNet reg_write]]
+set read  [tap_net $block [$block findNet reg_read] 3]
+set write [tap_net $block [$block findNet reg_write] 1]
 
 set cell [new_cell $block sg13g2_nor4_1 rev_decode_high $centre_x $centre_y]
 foreach pin {A B C D} bit {11 10 9 8} {
@@ -199,10 +199,10 @@ connect_new $block $cell X rev_hit
 set cell [new_cell $block sg13g2_or2_1 rev_access $centre_x $centre_y]
 attach $cell A $read
 attach $cell B $write
-connect_new $block $cell X rev_access
+connect_new $block $cell X rev_access_any
 set cell [new_cell $block sg13g2_and2_1 rev_select_error $centre_x $centre_y]
 connect_new $block $cell A rev_hit
-connect_new $block $cell B rev_access
+connect_new $block $cell B rev_access_any
 connect_new $block $cell X rev_error_clear
 foreach half {low high} {
   set cell [new_cell $block sg13g2_and2_1 rev_select_$half $centre_x $centre_y]
@@ -309,6 +309,9 @@ for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step}
     lappend points [list $x $corridor_y]
   }
 }
+
+# Rows still out of reach, such as the strips beside the PHY's keep-out
+set points [spare_cover $block $points $blocked $::env(ULTA_SPARE_REACH)]
 
 set spares {}
 set group 0
