@@ -290,9 +290,10 @@ phy-keepout:
 	@grep -E '^(pass|FAIL|database|u_phy|routed)' $(CHECKS_BUILD)/phy_keepout.log
 	@echo "phy-keepout: damaged layout fails, routed top passes"
 
-# The partition, the same with one scan enable tied low, which must fail,
-# and the top
+# The partition, the same with one scan enable tied low and with a spare
+# flip-flop in use, each of which must fail, and the top
 SCAN_DAMAGED := tests/cases/scan_shift_damaged
+SCAN_SPARE   := tests/cases/scan_shift_spare
 scan-shift:
 	scripts/scan_shift/scan_shift.sh $(CHECKS_BUILD)/scan_site ulta_site 2 $(SITE_FINAL)/6_final.v
 	@mkdir -p $(CHECKS_BUILD)/scan_damaged
@@ -301,6 +302,11 @@ scan-shift:
 	! scripts/scan_shift/scan_shift.sh $(CHECKS_BUILD)/scan_damaged/run ulta_site 2 \
 	  $(CHECKS_BUILD)/scan_damaged/ulta_site.v > $(CHECKS_BUILD)/scan_damaged.log 2>&1
 	grep -q "^SCAN SHIFT FAIL: 1 of 2 chains" $(CHECKS_BUILD)/scan_damaged.log
+	sed -f $(SCAN_SPARE)/ulta_site.sed $(SITE_FINAL)/6_final.v > $(CHECKS_BUILD)/scan_damaged/ulta_site_spare.v
+	! cmp -s $(SITE_FINAL)/6_final.v $(CHECKS_BUILD)/scan_damaged/ulta_site_spare.v
+	! scripts/scan_shift/scan_shift.sh $(CHECKS_BUILD)/scan_damaged/spare ulta_site 2 \
+	  $(CHECKS_BUILD)/scan_damaged/ulta_site_spare.v > $(CHECKS_BUILD)/scan_spare.log 2>&1
+	grep -q "^FAIL  1 scan and 0 plain flip-flops are on no chain" $(CHECKS_BUILD)/scan_spare.log
 	scripts/scan_shift/scan_shift.sh $(CHECKS_BUILD)/scan_top ulta_top 13 $(TOP_FINAL)/6_final.v $(SITE_FINAL)/6_final.v
 	@echo "scan-shift: partition passes, damaged partition fails, top passes"
 

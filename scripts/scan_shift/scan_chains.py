@@ -308,22 +308,31 @@ def trace(design, port):
             'inverted': inversions, 'first': flops[-1] if flops else None, 'last': flops[0] if flops else None}
 
 
+SPARE_FLOP = re.compile(r'\\?spare_g\d+_sdfrbpq_\d+$')
+
+
 def count_flops(design, name):
-    """Scan and plain flip-flops of a module, its hierarchy included."""
-    scan = plain = 0
+    """Scan, plain and spare flip-flops of a module, its hierarchy included.
+
+    A spare (specification, section 8.4) is a flip-flop of a spare group
+    whose output is open; one with a load counts as any other."""
+    scan = plain = spare = 0
     for instance in design.modules[name]['instances']:
         if instance['cell'] in design.modules:
-            inner_scan, inner_plain = count_flops(design, instance['cell'])
+            inner_scan, inner_plain, inner_spare = count_flops(design, instance['cell'])
             scan += inner_scan
             plain += inner_plain
+            spare += inner_spare
             continue
         cell = design.cells.get(instance['cell'])
         if cell and cell['kind'] == 'flop':
-            if 'SCD' in cell['pins']:
+            if SPARE_FLOP.match(instance['name']) and not instance['pins'].get('Q'):
+                spare += 1
+            elif 'SCD' in cell['pins']:
                 scan += 1
             else:
                 plain += 1
-    return scan, plain
+    return scan, plain, spare
 
 
 # ----------------------------------------------------------------------------
@@ -379,9 +388,10 @@ def main():
         if len(chain['domains']) > 1:
             print(f"FAIL  {chain['scan_out']} mixes clock domains")
             failures += 1
-    scan, plain = count_flops(design, args.top)
+    scan, plain, spare = count_flops(design, args.top)
     stitched = sum(chain['length'] for chain in chains)
-    print(f'{len(chains)} chains traced, {stitched} of {scan} scan flip-flops on them, {plain} plain flip-flops')
+    print(f'{len(chains)} chains traced, {stitched} of {scan} scan flip-flops on them, {plain} plain flip-flops, '
+          f'{spare} spare flip-flops with open outputs off the chains')
     if failures or stitched != scan or plain:
         if stitched != scan or plain:
             print(f'FAIL  {scan - stitched} scan and {plain} plain flip-flops are on no chain')
