@@ -371,7 +371,7 @@ include flow/handoff.mk
 SIGNOFF_OUT := build/signoff
 
 .PHONY: signoff signoff-1.0
-signoff: phy-views eco-site-gds eco-site-views eco-top-synth eco-top-gds
+signoff: phy-views site-gds site-views top-eco-gds eco-site-gds eco-site-views eco-top-synth eco-top-gds
 	status=0; \
 	$(SIGNOFF) run signoff/ulta_site_eco.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/ulta_site || status=1; \
 	$(SIGNOFF) run signoff/ulta_top_eco.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/ulta_top || status=1; \

@@ -23,6 +23,7 @@ foreach inst [$block getInsts] {
   }
 }
 set points [spare_grid $block $::env(ULTA_SPARE_PITCH) $blocked]
+set points [spare_cover $block $points $blocked $::env(ULTA_SPARE_REACH)]
 set ::spare_leaves [clock_leaves $block]
 set spares {}
 set group 0

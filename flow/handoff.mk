@@ -57,7 +57,7 @@ endef
 # ----------------------------------------------------------------------------
 
 .PHONY: handoff handoff-views handoff-check
-handoff: phy-views eco-site-gds eco-site-views eco-top-gds
+handoff: phy-views site-gds site-views top-eco-gds eco-site-gds eco-site-views eco-top-gds
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-check
 	ls -l $(HANDOFF)/*
