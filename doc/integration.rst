@@ -7,12 +7,16 @@ Pajuil-ULTA integration notes
 ================================
 
 These notes are for the team that places ``ulta_top`` in a chip. They
-describe release 1.0, built by run R1 from commit ba20a48: the top's layout
-is the repair stage's second round (``eco2``) and the partition's the
-``base`` flow of ``ulta_site``. R1's routed databases are byte for byte
-those of the clean rebuild that repeated runs T5 and S5, and every figure
-that sign-off recorded equals theirs, so figures below that name T5 or S5
-hold for release 1.0 as well. Every figure below names the run that
+describe release 1.1, built by run R2 from commit c4e9306 by ECO on the
+routed databases of release 1.0 (commit ba20a48, run R1). Release 1.1 adds
+the read-only ``REVISION`` register at 0x00C (interface specification,
+section 5.5) and spare cell groups at both levels (design specification,
+section 8.4), and changes no placed cell, clock tree, pin or outline of
+release 1.0. Release 1.0's top layout is the repair stage's second round
+(``eco2``) and its partition's the ``base`` flow of ``ulta_site``; release
+1.1's layouts of both levels are the flow variant ``release_1_1``. Figures
+that name T5, S5 or R1 were measured on release 1.0 and are unchanged by
+the ECO where the text says so. Every figure below names the run that
 produced it. The ports and registers are given in the interface
 specification and the function in the design specification.
 
@@ -108,12 +112,14 @@ clock-to-output. Release 1.0's partition views were written from the flow's
 own extraction, whose capacitance is the same at every corner, whereas
 sign-off's extraction scales capacitance by 1.12 at the slow corner and by
 0.88 at the fast corner. Section 1.5 gives the difference that this makes.
+Release 1.1's partition views are written from sign-off's extraction of
+their own corner (``eco/ulta_site_abstract.tcl``), which removes it.
 
 Every view is characterised with the standard-cell Liberty of the flow
 platform (revision 0.1.3), which the flow and sign-off read. The kit's own
 copy is revision 0.1.4 and is slower. Flat timing with it gives the whole
-design +0.054 ns of setup at the slow corner and +0.019 ns of hold at the
-fast corner, against +0.291 ns and +0.044 ns with 0.1.3 (run record R1,
+design +0.061 ns of setup at the slow corner and +0.020 ns of hold at the
+fast corner, against +0.298 ns and +0.046 ns with 0.1.3 (run record R2,
 flat timing). Both pass, but a chip that signs off with 0.1.4 has that much
 less margin in ``ulta_top``.
 
@@ -175,25 +181,28 @@ third the gate area of ``lane_valid`` is removed from the partition's LEF,
 and in the fourth the ``lane_valid`` pin is removed from the abstract that
 the antenna figures are added to.
 
-``make handoff-check`` on release 1.0's views, with a partition LEF from
-``scripts/lef_antenna.tcl``, gave the following largest differences of
-Liberty slack less flat slack.
+In run R2, ``make handoff`` on release 1.1 gave the following largest
+differences of Liberty slack less flat slack (``runs/r2_handoff_check.txt``).
 
-=========  ======  ==========  ===================  ======
-Level      Corner  Difference  Check                Result
-=========  ======  ==========  ===================  ======
-ulta_top   slow    +0.003 ns   scan_out[12] max     pass
-ulta_top   fast    +0.003 ns   scan_out[12] max     pass
-ulta_site  slow    +0.058 ns   ``sts_*`` max        fail
-ulta_site  fast    -0.023 ns   ``sts_*`` max        pass
-=========  ======  ==========  ===================  ======
+=========  ======  ==========  ======
+Level      Corner  Difference  Result
+=========  ======  ==========  ======
+ulta_top   slow    0.003 ns    pass
+ulta_top   fast    0.003 ns    pass
+ulta_site  slow    0.001 ns    pass
+ulta_site  fast    0.001 ns    pass
+=========  ======  ==========  ======
 
-The partition's slow view is optimistic on its status outputs (6.183 ns of
-slack by Liberty, 6.125 ns flat) because of the extraction difference of
-section 1.4. Timed flat with the flow's own extraction instead, its ports
-agree with the view within 0.001 ns at both corners. The damaged copies
-failed, the top's in 14 checks, the partition's in 10, and both antenna
-copies on ``lane_valid`` alone.
+The damaged copies failed, the top's in 14 checks, the partition's in 10,
+and both antenna copies on ``lane_valid`` alone.
+
+The same check on release 1.0's views, with a partition LEF from
+``scripts/lef_antenna.tcl``, passed at the top (0.003 ns) but found the
+partition's slow view optimistic by 0.058 ns on its status outputs (6.183 ns
+of slack by Liberty, 6.125 ns flat), because of the extraction difference of
+section 1.4. Timed flat with the flow's own extraction instead, those ports
+agree with the view within 0.001 ns. Release 1.0's hand-off was not built
+again.
 
 The bare check's slacks are not budgets. A negative hold slack, such as
 -0.117 ns on the AXI4-Lite inputs or -0.989 ns on the top's scan inputs at
@@ -346,10 +355,11 @@ VDD     ulta_site            0.121% (1.46 mV)                 1.0%   S5
 VSS     ulta_site            0.125% (1.50 mV)                 1.0%   S5
 ======  ===================  ===============================  =====  ======
 
-The total power is 255.7 mW at the typical corner (1.2 V, 25 C) on the
-sustained workload of the testbench (T5). It contains 26.5 mW for each
-partition (S5) and 108 mW for the PHY, which is its 70 mA of VDDA and 20 mA
-of VDD at 1.2 V. Glitch power is not included, since the activity comes from
+The total power is 258.4 mW at the typical corner (1.2 V, 25 C) on the
+sustained workload of the testbench (R2; 255.7 mW in release 1.0, T5). It
+contains 27.0 mW for each partition (R2) and 108 mW for the PHY, which is its
+70 mA of VDDA and 20 mA of VDD at 1.2 V. Release 1.1's clocked spare
+flip-flops account for most of the rise. Glitch power is not included, since the activity comes from
 a simulation without cell delays.
 
 5. Clocks
@@ -448,7 +458,9 @@ during shift.
 =======
 
 Full scan covers every flip-flop outside the PHY, 9,397 in all, in thirteen
-chains of at most 1,000 flip-flops. Each chain lies within one clock domain,
+chains of at most 1,000 flip-flops. Release 1.1's spare flip-flops (156 at
+the top, 78 in each partition) are on no chain: their outputs are open and
+their inputs tied (design specification, section 8.4). Each chain lies within one clock domain,
 and none is inverted. The chains are as follows (T5 and S5, traced from the
 netlists).
 
@@ -523,9 +535,9 @@ estimates.
 - The PHY's LEF and Liberty are written by this project from the PHY
   figures of the requirements: its outline and pins, the 5.29 ns arcs of its
   parallel port and its 70 mA of VDDA and 20 mA of VDD. The PHY port
-  timing (flat setup slack +1.657 ns from the PHY and +0.755 ns into it at
-  the slow corner, hold +0.096 ns into it at the fast corner; run record
-  R1, flat timing, revision 0.1.3), the PHY clock pin balance, every VDDA figure, the top's VDD and
+  timing (flat setup slack +1.658 ns from the PHY and +0.753 ns into it at
+  the slow corner, hold +0.097 ns into it at the fast corner; run record
+  R2, flat timing, revision 0.1.3), the PHY clock pin balance, every VDDA figure, the top's VDD and
   VSS drop (whose worst point is at the PHY) and the 108 mW of the PHY in the
   total power rest on these views. The PHY has no layout, so its cell is
   empty in the GDS and DRC and LVS do not cover it.
@@ -536,11 +548,11 @@ estimates.
 - The partition is timed at the top from its own Liberty abstract. The
   project's flat timing of both levels' netlists with their sign-off
   parasitics covers the paths across the boundary: the worst setup path
-  across it has +1.880 ns at the slow corner and the worst hold path +0.237
-  ns at the fast corner, and the whole design +0.291 ns of setup and +0.044
-  ns of hold (run record R1, flat timing, revision 0.1.3).
+  across it has +1.878 ns at the slow corner and the worst hold path +0.238
+  ns at the fast corner, and the whole design +0.298 ns of setup and +0.046
+  ns of hold (run record R2, flat timing, revision 0.1.3).
 
-The top is not signed off. In run R1, as in T5, sign-off's parasitics check
+The top is not signed off. In run R2, as in R1 and T5, sign-off's parasitics check
 counts the eight serial lane nets as unannotated, because they carry no
 wire: each port lies on its PHY pin at the die edge, where the
 specification places it. This is a limit of the check (a ``tool:`` row of

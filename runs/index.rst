@@ -26,6 +26,8 @@ S5      ulta_site   PASS             +0.308     0         +0.055      0         
 T5      ulta_top    OPEN (4)         +0.291     0         +0.086      20 (2)     0           3,664,620     t5_top_closure.rst
 R1      ulta_site   PASS (5)         +0.308     0         +0.055      0          0           227,633       r1_release.rst
 R1      ulta_top    OPEN (4) (5)     +0.291     0         +0.086      20 (2)     0           3,664,620     r1_release.rst
+R2      ulta_site   PASS (6)         +0.307     0         +0.057      0          0           238,276       r2_release.rst
+R2      ulta_top    OPEN (4) (6)     +0.298     0         +0.086      - (7)      0           3,688,020     r2_release.rst
 ======  ==========  ===============  =========  ========  ==========  =========  ==========  ============  ===============================
 
 (1) Before the clock tree and before hold repair, with ideal clocks.
@@ -47,3 +49,13 @@ and timed flat (``r1_flat_timing.rst``). Its databases equal those of the
 clean rebuild of f3e0551 and every figure equals S5's and T5's. With the
 release bars the partition passes and the top fails on the parasitics row
 alone.
+
+(6) R2 is the run of release 1.1: release 1.0's databases rebuilt from an
+empty build folder at commit c4e9306 (byte for byte R1's), then the ECO of
+both levels, sign-off, hand-off (``r2_handoff_check.txt``) and flat timing
+(``r2_flat_timing.rst``). With the release bars the partition passes and
+the top fails on the parasitics row alone.
+
+(7) The ECO's incremental global routing reports no overflow figure;
+release 1.0's full global routing of the top left the overflow of note (2),
+and detailed routing ended clean in both.

@@ -1,34 +1,34 @@
 name,figure,value
 ulta_site,bench_cycles,12414
 ulta_site,bench_site_words_checked,12378
-ulta_site,cell_area_um2,227633
+ulta_site,cell_area_um2,238276
 ulta_site,core_area_um2,651344
 ulta_site,die_area_um2,686562
 ulta_site,excepted_endpoints,0
 ulta_site,exceptions,3
-ulta_site,hold_slack_ns,0.05498
+ulta_site,hold_slack_ns,0.05684
 ulta_site,period_ns,8.138
-ulta_site,power_mw,26.5082
-ulta_site,setup_slack_ns,0.308192
+ulta_site,power_mw,27.0169
+ulta_site,setup_slack_ns,0.30746
 ulta_site,synth_cells,12300
 ulta_site,timed_endpoints,8850
-ulta_site,wire_length_um,512177
+ulta_site,wire_length_um,522054
 ulta_top,bench_corr_lanes,1
-ulta_top,bench_cycles,59057
+ulta_top,bench_cycles,59049
 ulta_top,bench_latency_cycles,22
 ulta_top,bench_update_cycles,26624
-ulta_top,cell_area_um2,405419
+ulta_top,cell_area_um2,428819
 ulta_top,core_area_um2,4.23023e+06
 ulta_top,die_area_um2,4.30094e+06
 ulta_top,excepted_endpoints,4590
 ulta_top,exceptions,16
-ulta_top,hold_slack_ns,0.08601
+ulta_top,hold_slack_ns,0.086336
 ulta_top,latency_spread_cycles,0
 ulta_top,loop_overhead_cycles,1280
 ulta_top,max_delays_ns,8.138
 ulta_top,period_ns,8.138
-ulta_top,power_mw,255.679
-ulta_top,setup_slack_ns,0.290924
-ulta_top,synth_cells,17913
+ulta_top,power_mw,258.432
+ulta_top,setup_slack_ns,0.297761
+ulta_top,synth_cells,17796
 ulta_top,timed_endpoints,17138
-ulta_top,wire_length_um,1.70751e+06
+ulta_top,wire_length_um,1.73025e+06

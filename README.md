@@ -11,13 +11,76 @@ against site 0 and updates their delays through a loop filter. An AXI4-Lite
 register file configures the block, and a receive PHY macro (`rxphy_x4`,
 whose views are written here) sits at the south edge.
 
-![ulta_top, release 1.0 (run R1)](runs/ulta_top_t5.png)
+![ulta_top, release 1.1 (run R2)](runs/r2_ulta_top.png)
 
-*The routed top of release 1.0 (2,574 x 1,671 um): four partitions, four
-capture SRAMs in the central column and the PHY (a black box, blank) at the
-south. The picture was rendered from run T5's GDS; rendered again from run
-R1's, whose routed database is byte for byte the same, it gives the same
-file.*
+*The routed top of release 1.1 (2,574 x 1,671 um), rendered from run R2's
+GDS: four partitions, four capture SRAMs in the central column and the PHY
+(a black box, blank) at the south. Red marks the cells that the ECO added to
+release 1.0's layout: the REVISION register's cells beside the register file
+in the west channel, and the spare groups. The partition's own spare groups
+are marked in `runs/r2_ulta_site.png`.*
+
+## Release 1.1
+
+**Release 1.1 is commit c4e9306**, built and signed off by run R2
+(`runs/r2_release.rst`). It adds a read-only REVISION register at 0x00C
+(interface specification, section 5.5) and spare cells at both levels
+(specification, section 8.4), by ECO on release 1.0's routed databases,
+which keep their placed cells, clock trees, pins and outlines. R2 was one
+`make signoff` in a clean checkout with an empty build folder, which
+rebuilt release 1.0's databases as R1 did (the same SHA-256) and then ran
+the ECO stages, sign-off and the project checks; then `make handoff`,
+whose check passes, and `signoff run --release` at each level.
+
+| Level | `signoff run` | `signoff run --release` |
+|---|---|---|
+| `ulta_site` (partition) | **SIGNOFF PASS**, 30 checks passed | **SIGNOFF PASS**, 31 passed |
+| `ulta_top` (top) | SIGNOFF OPEN, 31 passed, open: parasitics | SIGNOFF FAIL, 32 passed, failed: parasitics |
+
+As in release 1.0, **the partition is signed off and the top is not**: the
+top is open only on the row `ulta_top:parasitics` of `signoff/pending`, a
+`tool:` row (section Release 1.0 below gives its reason), which R2 tried
+again with the same result. The `[frozen]` check passes at both levels
+against release 1.0's databases, `equiv` and `rtl` prove the patched top
+equal to release 1.1's RTL, and every project check passes. The hand-off
+(`make handoff`, integration notes, section 1) now holds both levels'
+Liberty views to their own flat port timing, scan and reset ports included:
+the partition's agree within 0.001 ns and the top's within
+0.003 ns at the slow and fast corners, against a margin of 0.05 ns
+(`runs/r2_handoff_check.txt`). Its partition LEF carries every pin's antenna
+figures, and each level's netlist is its layout's, antenna diodes included.
+
+The ECO, as sign-off's `frozen` check counts it (`runs/r2_release.rst`
+gives the cells by kind, the timing before and after, and the marked
+pictures):
+
+| Level | Cells added | Removed | Resized | Moved | Nets rerouted |
+|---|---|---|---|---|---|
+| `ulta_site` | 598 | 0 | 0 | 0 | 326 |
+| `ulta_top` | 1,377 | 0 | 0 | 0 | 670 |
+
+At the top, 58 cells make the REVISION register: a tie cell and a spare
+tie cell of the other value for each of its 16 value bits, one AND-OR gate
+a bit into the read data register, the address decode and the response
+change, and two buffers that take the scan load of two full nets. The rest,
+and all of the partition's, are spare groups (24 in each partition, 55 at
+the top), with the tie-low cells of their inputs and, at the top, two
+antenna diodes. The flip-flops of the spare groups are new registers on
+existing clock leaves, which `[frozen]` allows by name.
+
+Release 1.1 is kept apart from release 1.0 as the statement of work asks of
+an ECO. The frozen RTL, testbench and flow scripts of release 1.0 are
+unchanged, so `make` rebuilds release 1.0's databases from them. The RTL,
+reference model and testbench changes of release 1.1 are patches in
+`eco/release_1_1/`, which `make eco-sources` applies to a copy in
+`build/release_1_1/`; `designs/ulta_top_eco.json` names that copy, and the
+top's release 1.1 netlist for equivalence is synthesized from it. The ECO
+scripts are `eco/ulta_site.tcl` and `eco/ulta_top.tcl`, run by `eco/eco.mk`
+on copies of release 1.0's final databases in the flow variant
+`release_1_1`. Each level has its own sign-off configuration for release
+1.1 (`signoff/ulta_site_eco.toml`, `signoff/ulta_top_eco.toml`), with the
+same locked limits, a `[frozen]` table against release 1.0's database and
+its own goals (no cell removed, moved or, in the partition, resized).
 
 ## Release 1.0
 
@@ -29,7 +92,8 @@ ba20a48 change documents, run records and `scripts/flat_report.tcl`, which
 neither `make signoff` nor `make handoff` reads. R1's routed databases of
 both levels have the same SHA-256 as those of the clean rebuild of f3e0551
 (runs S5 and T5), and every figure that sign-off recorded is the same.
-Every figure in this README comes from R1 unless it names another run.
+Run R2 rebuilt release 1.0's databases byte for byte as the base of
+release 1.1. `make signoff-1.0` signs off release 1.0 alone.
 
 | Level | `signoff run` | `signoff run --release` |
 |---|---|---|
@@ -41,7 +105,7 @@ passes but one, which stays open as the one row of `signoff/pending`:
 
 | Row | Reason |
 |---|---|
-| `ulta_top:parasitics` | tool: the eight serial lane nets (`rx_p`, `rx_n`) carry no wire (runs T4 and T5), because each port lies on its PHY pin where the PHY abuts the die edge; extraction gives them no parasitics and the check counts them as unannotated, while sign-off's own routing trace finds no open on them (tried again with signoff 1.6d on T5, same result). `make phy-keepout` stands in: each port overlaps its PHY pin on one layer |
+| `ulta_top:parasitics` | tool: the eight serial lane nets (`rx_p`, `rx_n`) carry no wire (runs T4, T5, R1 and R2), because each port lies on its PHY pin where the PHY abuts the die edge; extraction gives them no parasitics and the check counts them as unannotated, while sign-off's own routing trace finds no open on them (tried again with signoff 1.6d on T5, R1 and R2, same result). `make phy-keepout` stands in: each port overlaps its PHY pin on one layer |
 
 The specification puts the PHY against the middle of the south edge with its
 serial pins on that edge, and the lane ports on those pins, so no wire can
@@ -51,49 +115,47 @@ fails on this row alone (`runs/release_top_signoff.txt`;
 `runs/release_site_signoff.txt` for the partition). The project's PHY
 keep-out check stands in for it and passes.
 
-The hand-off (`make handoff`, listed in the integration notes, section 1)
-builds GDS, abstract LEF, Liberty at three corners, netlist, SPEF at three
-corners and SDC per mode for both levels, the top's own LEF and Liberty
-included, with the PHY's views. Its check reads every view back and holds
-the top's Liberty to the flat timing of its sample bus and AXI4-Lite ports:
-they agree within 0.001 ns at both corners against the stated margin of
-0.05 ns, and a damaged view fails (`runs/r1_handoff_check.txt`). RTL freeze
-is declared at commit 312c825, with one change after it (see below).
-`runs/index.rst` lists every run.
+Release 1.0's hand-off check held only the top's Liberty to flat timing
+(within 0.001 ns, `runs/r1_handoff_check.txt`). `runs/index.rst` lists
+every run.
 
 ## Targets and results
 
-Figures of run R1 (release 1.0, commit ba20a48) unless another run is
-named. Flat figures are given with the flow platform's standard-cell
-Liberty (revision 0.1.3), which the flow and sign-off read, and in brackets
-with the kit's own copy (revision 0.1.4), which is slower.
+Figures of run R2 (release 1.1, commit c4e9306) unless another run is
+named; R1 figures are release 1.0's, which the ECO did not change. Flat
+figures are given with the flow platform's standard-cell Liberty (revision
+0.1.3), which the flow and sign-off read, and in brackets with the kit's own
+copy (revision 0.1.4), which is slower.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, slow corner with OCV | slack >= 0 | partition +0.308 ns; top +0.291 ns | R1 |
-| Hold, fast corner | slack >= 0 | partition +0.055 ns; top +0.086 ns | R1 |
-| AXI4-Lite clock, 61.44 MHz, and its crossings | slack >= 0 | every setup and hold item of both clocks passes; crossings pass | R1 |
-| PHY port, 5.29 ns each way, flat with parasitics | slack >= 0 | +1.657 ns from the PHY, +0.755 ns into it (slow); hold +0.096 ns into it (fast) [0.1.4: +1.622, +0.714, +0.087] | R1, flat timing record (`runs/r1_flat_timing.rst`) |
-| Whole design flat, both levels | slack >= 0 | setup +0.291 ns (slow), hold +0.044 ns (fast) [0.1.4: +0.054, +0.019]; `clk_core` skew 0.521 ns over all flip-flops | R1, flat timing record |
-| PHY clock pin against its interface flops | 100 ps | 86 ps slow, 55 ps fast on the routed layout with sign-off's parasitics (48 and 35 ps after the tree) | T5 (same database as R1), integration notes |
-| North sample bus, 3.3 ns | slack >= 0 | +2.318 ns (output setup, slow) | R1 |
-| Latency beyond the programmed delay | <= 23 cycles, fixed | 22 cycles (9 in + 13 out), spread 0 | R1 bench |
-| Loop update overhead | <= 2,000 cycles | 26,624 - 25,344 = 1,280 cycles (one lane) | R1 bench |
+| Core clock, setup, slow corner with OCV | slack >= 0 | partition +0.307 ns; top +0.298 ns | R2 |
+| Hold, fast corner | slack >= 0 | partition +0.057 ns; top +0.086 ns | R2 |
+| AXI4-Lite clock, 61.44 MHz, and its crossings | slack >= 0 | every setup and hold item of both clocks passes; crossings pass | R2 |
+| PHY port, 5.29 ns each way, flat with parasitics | slack >= 0 | +1.658 ns from the PHY, +0.753 ns into it (slow); hold +0.097 ns into it (fast) [0.1.4: +1.623, +0.713, +0.087] | R2, flat timing record (`runs/r2_flat_timing.rst`) |
+| Whole design flat, both levels | slack >= 0 | setup +0.298 ns (slow), hold +0.046 ns (fast) [0.1.4: +0.061, +0.020]; `clk_core` skew 0.523 ns over all flip-flops | R2, flat timing record |
+| PHY clock pin against its interface flops | 100 ps | 86 ps slow, 55 ps fast on the routed layout with sign-off's parasitics (48 and 35 ps after the tree) | T5 (release 1.0; the ECO added no cell on that tree), integration notes |
+| North sample bus, 3.3 ns | slack >= 0 | +2.301 ns (output setup, slow) | R2 |
+| Latency beyond the programmed delay | <= 23 cycles, fixed | 22 cycles (9 in + 13 out), spread 0 | R2 bench |
+| Loop update overhead | <= 2,000 cycles | 26,624 - 25,344 = 1,280 cycles (one lane) | R2 bench |
+| REVISION register | 0x00000101, read-only | read after reset, during a loop update and after a write in the bench; `equiv` and `rtl` prove the patched layout | R2 |
+| Spare cells, nearest group | about 150 um | 108.7 um in the partition; 130.9 um at the top outside the channels between partitions (850.8 um in them, where no group may stand) | R2, spare reach (`eco/spare_reach.tcl`) |
+| Spare cells, a fix of 50 gates and 10 flip-flops | in metal alone, anywhere | within 288.3 um in the partition and 824.2 um at the top of any row point near logic | R2, spare reach |
 | Partition starting utilisation | 54% | 54% with scan flip-flops counted (857 x 760 um core) | S5 |
-| Die area | partition 686,600 um2; top 4,301,000 um2 | 686,560 um2; 4,300,937 um2 | R1 |
-| Channels between partitions | <= 50 um | 49.98 um | T5 (same database as R1) |
-| PHY halo and routing over the PHY | none | no cell within 30 um, no signal wire over it | R1, keep-out check |
-| Static IR drop, partition share | <= 1.0% | 0.125% | S5 |
-| Static IR drop, top share | <= 2.0% | 0.983% on VDD and on VSS | R1 |
-| VDDA drop and strap current density | <= 2.0%, DC limit | 0.109% (sign-off); 0.106% at 70 mA and 0.875 mA/um, 5.5% of the limit (own check) | R1, VDDA check |
-| Slew and capacitance limits | none over | none at either level | R1 |
-| DRC and LVS | clean | clean at both levels | R1 |
-| Antenna ratio, strict reading of the kit's deck | <= 200, up to 220 may stand | 201.3 worst (two gates) | R1, strict antenna check |
-| Scan chains | <= 1,000 flip-flops | 13 chains: 8 x 787, 752, 752, 752, 753, 92; all shift through | R1, scan shift |
-| Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | R1 |
-| Top's Liberty view against flat port timing | within 0.05 ns | within 0.001 ns at slow and fast | R1, hand-off check |
-| Cells, partition (estimate 16,000) | estimate | 12,300 synthesized, 14,292 placed | R1 (synthesized), S5 (placed) |
-| Cells, top's own (estimate 14,000) | estimate | 17,913 synthesized with one MAC lane, 23,272 placed with tree and repair | R1 (synthesized), T5 (placed) |
+| Die area | partition 686,600 um2; top 4,301,000 um2 | 686,562 um2; 4,300,937 um2 | R2 |
+| Channels between partitions | <= 50 um | 49.98 um | T5 (outline frozen since) |
+| PHY halo and routing over the PHY | none | no cell within 30 um, no signal wire over it | R2, keep-out check |
+| Static IR drop, partition share | <= 1.0% | 0.125% | R2 |
+| Static IR drop, top share | <= 2.0% | 0.983% on VDD and on VSS | R2 |
+| VDDA drop and strap current density | <= 2.0%, DC limit | 0.109% (sign-off); 0.106% at 70 mA and 0.875 mA/um, 5.5% of the limit (own check) | R2, VDDA check |
+| Slew and capacitance limits | none over | none at either level | R2 |
+| DRC and LVS | clean | clean at both levels | R2 |
+| Antenna ratio, strict reading of the kit's deck | <= 200, up to 220 may stand | 201.3 worst (two gates in the north corridor, as in release 1.0) | R2, strict antenna check |
+| Scan chains | <= 1,000 flip-flops | 13 chains: 8 x 787, 752, 752, 752, 753, 92; all shift through; spare flip-flops off the chains | R2, scan shift |
+| Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | R2 |
+| Liberty views against flat port timing | within 0.05 ns | partition within 0.001 ns, top within 0.003 ns, at slow and fast | R2, hand-off check |
+| Cells, partition (estimate 16,000) | estimate | 12,300 synthesized, 14,914 placed with 622 spare cells | R2 |
+| Cells, top's own (estimate 14,000) | estimate | 17,796 synthesized with one MAC lane (release 1.1 RTL), 24,722 placed with tree, repair, patch and 1,390 spare cells | R2 |
 
 `CORR_LANES` is 1: of the accepted range, it brings the top's own cell
 count nearest to the estimate (run C1). The die is 2,574.24 x 1,670.76 um and
@@ -104,28 +166,50 @@ the partition 877.44 x 782.46 um (specification, section 8.2).
 - Top parasitics: the eight serial lane nets carry no wire, since each port
   lies on its PHY pin at the die edge, and sign-off's parasitics check
   counts them as unannotated. This stands as a limit of the command (a
-  `tool:` row), tried again with signoff 1.6d in R1; `make phy-keepout`
-  checks instead that each port overlaps its PHY pin. It is the only reason
-  the top is not signed off, and the only failure of its release run.
-- Global routing leaves about 20 overflows in the routing row that straddles
-  the PHY's north edge, where the PHY's obstruction halves the capacity that
-  its parallel pins leave through. Five attempts (listed in run record T5)
-  did not remove them; detailed routing ends clean in every run.
-- The top's mutant survivors (2, 7, 24, 27 and control 98) change no output
-  that the specification fixes; run record T5 gives each verdict. Survivor 2
-  needs a reset shorter than the specified minimum.
+  `tool:` row), tried again with signoff 1.6d in R1 and R2; `make
+  phy-keepout` checks instead that each port overlaps its PHY pin. It is the
+  only reason the top is not signed off, and the only failure of its
+  release run.
+- Spare cells: the channels between partitions hold about 1,070 top-level
+  cells but, as the specification requires, no spare group, so a point there
+  lies up to 850.8 um from a group. A fix of 10 flip-flops at the west end
+  of the north corridor finds its fifth group with flip-flops 824.2 um away,
+  since few clock leaves there have room; 15 of the top's 55 groups and 3 of
+  the partition's 24 hold no flip-flop for that reason. No fix has yet been
+  made on the spares.
+- Global routing of release 1.0 left about 20 overflows in the routing row
+  that straddles the PHY's north edge, where the PHY's obstruction halves
+  the capacity that its parallel pins leave through. Five attempts (listed
+  in run record T5) did not remove them; detailed routing ends clean in
+  every run, the ECO's included.
+- The top's mutant survivors are the same five as in release 1.0 (numbered
+  3, 7, 24, 27 and control 98 in R2; the draw moved R1's survivor 2 to
+  number 3) and change no output that the specification fixes; run record
+  T5 gives each verdict.
+  None of the drawn mutants fell in the REVISION logic; four made by hand
+  there were each caught by the release 1.1 bench.
 - The strict antenna reading finds two gates at 201.3 in the north corridor,
   within the 220 that may stand; T4's two PHY-band gates (405 and 570) were
   not traced by name, since T4's database was not kept.
 - Two revisions of the standard-cell Liberty are installed: the flow
   platform's 0.1.3, which the flow, sign-off and every hand-off view use,
   and the kit's own 0.1.4, which is slower. Flat timing with 0.1.4 still
-  closes (setup +0.054 ns, hold +0.019 ns), but with less margin; no stage
-  implements or signs off against 0.1.4 (run record R1, flat timing).
-- The hand-off check compares the top's Liberty with flat timing on the
-  sample bus and AXI4-Lite ports only, at the slow and fast corners; the
-  partition's Liberty, the scan and reset ports and the typical corner are
-  read back but not compared.
+  closes (setup +0.061 ns, hold +0.020 ns), but with less margin; no stage
+  implements or signs off against 0.1.4 (`runs/r2_flat_timing.rst`).
+- Release 1.0's partition Liberty view is 0.058 ns optimistic on the status
+  outputs at the slow corner, because it was written from the flow's
+  extraction; release 1.1's views are written from sign-off's extraction
+  and agree with flat timing. Release 1.0's hand-off stays as it was built.
+- The hand-off check compares functional mode at the slow and fast corners;
+  shift mode and the typical corner are read back but not compared, and the
+  partition's antenna figures are checked against a second writing by the
+  same script, not by an independent count.
+- The flat timing scripts read the partition's flow netlist, which lacks
+  its seven antenna diodes; the hand-off netlist includes them.
+- The route stage's hash of release 1.0's top held the checkout's path, so a
+  moved checkout reran detailed routing; release 1.1 fixed that rule in
+  `flow/ulta_top/top.mk`, which changes no output (R2 rebuilt R1's
+  databases byte for byte).
 - The locked `cells` limits are planned sizes with a 1.5 times allowance,
   which puts the bound at about twice each estimate. Measured sizes are
   given in the table above.
@@ -135,12 +219,15 @@ the partition 877.44 x 782.46 um (specification, section 8.2).
 RTL freeze is declared at commit 312c825 (specification, section 1.3). Its
 last change, made for run T2's crossing miss, registers the AXI request
 address in `clk_core` before the register file decodes it. Later RTL changes
-need a reason from a report, a review or a failing test. One has been made:
-run T4's electrical report put three capture SRAM inputs over their slew
+need a reason from a report, a review or a failing test. Two have been made.
+Run T4's electrical report put three capture SRAM inputs over their slew
 limit, so each capture SRAM has its own address and write-enable
 flip-flops (commit e6474d7), with a fifth top scan chain for the 19 added
-flip-flops. Coverage is 100% of lines and 98.5% of branches in the partition
-(run S5) and 99.7% of lines and 98.6% of branches at the top (run T5).
+flip-flops. Release 1.1 adds the REVISION register, as patches in
+`eco/release_1_1/` to a copy of the frozen RTL, reference model and top
+testbench, so that software can tell releases apart. Coverage is 100% of
+lines and 98.5% of branches in the partition and 99.7% of lines and 98.6%
+of branches at the top (run R2).
 
 ## Tools
 
@@ -158,34 +245,48 @@ The test command, which CI runs:
 
 It runs the PHY view check, the four-state reset check and the unit
 testbenches, the partition and top testbenches, coverage and mutants of both
-levels under `signoff`, the partition's flow through placement with
-`signoff --early` on it, and `signoff --early` on the top synthesized with the
-partition as a black box. Other targets:
+levels under `signoff` for release 1.0's sources and for release 1.1's
+patched copy (with its four-state check), the partition's flow through
+placement with `signoff --early` on it, and `signoff --early` on the top
+synthesized with the partition as a black box. Other targets:
 
 | Target | Does |
 |---|---|
-| `make site-place`, `site-route`, `site-gds`, `site-views` | partition through placement, routing, GDS, abstract LEF and one Liberty per corner |
-| `make top-synth` ... `top-route`, `top-gds` | the top through each stage on the partition's views |
-| `make top-eco`, `top-eco-gds` | repair of the routed top in two rounds (flow variants `eco` and `eco2`), each reading sign-off's extraction of the layout before it; sign-off and the project checks read `eco2` |
-| `make signoff` | both levels from their sources to GDS, the repair stage included, then `signoff --record` at each level and the project checks |
+| `make site-place`, `site-route`, `site-gds`, `site-views` | release 1.0's partition through placement, routing, GDS, abstract LEF and one Liberty per corner |
+| `make top-synth` ... `top-route`, `top-gds` | release 1.0's top through each stage on the partition's views |
+| `make top-eco`, `top-eco-gds` | repair of release 1.0's routed top in two rounds (flow variants `eco` and `eco2`), each reading sign-off's extraction of the layout before it |
+| `make eco-sources` | release 1.1's RTL, reference model and top testbench: the patches of `eco/release_1_1/` applied to a copy in `build/release_1_1/` |
+| `make eco-site-gds`, `eco-site-views` | release 1.1's partition: spare groups on release 1.0's routed partition, GDS, Liberty per corner from sign-off's extraction, abstract LEF with pin antenna figures |
+| `make eco-top-synth`, `eco-top-gds` | release 1.1's top: synthesis of its RTL (for equivalence), then the REVISION patch and spare groups on release 1.0's routed top, and GDS |
+| `make signoff` | release 1.0's databases from the sources, release 1.1's ECO stages, `signoff --record` at each level with the release 1.1 configurations, and the project checks on release 1.1 |
+| `make signoff-1.0` | release 1.0 alone, signed off with its own configurations |
 | `make unit`, `unit-case` | the unit testbenches, and one of them on a damaged copy, which must fail |
 | `make phy-views`, `check-phy-views` | PHY LEF and Liberty from their generator, and their check |
-| `make xcheck` | four-state reset check of the top in Icarus |
-| `make project-checks` | flat timing, VDDA, PHY keep-out, scan shift and the strict antenna reading on the routed top, each also on a damaged case that must fail |
-| `make bench`, `coverage`, `site-mutants`, `top-mutants` | testbenches, coverage and mutants under `signoff` |
-| `make handoff`, `handoff-check` | GDS, abstract LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode of both levels, with the PHY's views, into `build/handoff/`; then every view read back and the top's Liberty held to its flat port timing |
+| `make xcheck`, `eco-xcheck` | four-state reset check of the top in Icarus, release 1.0 and 1.1 |
+| `make project-checks` | flat timing, VDDA, PHY keep-out, scan shift and the strict antenna reading on release 1.1's routed top, each also on a damaged case that must fail |
+| `make bench`, `coverage`, `site-mutants`, `top-mutants` | testbenches, coverage and mutants under `signoff`, release 1.0 |
+| `make eco-bench`, `eco-coverage`, `eco-mutants` | the same for the top of release 1.1 |
+| `make handoff`, `handoff-check` | GDS, abstract LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode of both levels of release 1.1, with the PHY's views, into `build/handoff/`; then every view read back and both levels' Liberty held to their flat port timing |
 | `make flat-report` | flat timing of both levels, each corner and mode, with sign-off's parasitics; `FLAT_CELL_LIB_DIR` picks the standard-cell Liberty (default: the kit's revision 0.1.4) |
 
-To rebuild release 1.0 from committed files alone, from a clean checkout
-with an empty `build/`:
+To rebuild release 1.1 from committed files alone, from a clean checkout
+with an empty `build/` (times of run R2):
 
-    make signoff      # both levels to GDS, sign-off of each, project checks (82 min in R1)
-    make handoff      # hand-off views and their check (2 min in R1)
-    signoff run signoff/ulta_site.toml --release --out build/signoff/ulta_site_release
-    signoff run signoff/ulta_top.toml --release --out build/signoff/ulta_top_release
+    make signoff      # release 1.0's databases, the ECO, sign-off of each level, project checks (92 min)
+    make handoff      # hand-off views and their check (3 min)
+    signoff run signoff/ulta_site_eco.toml --release --out build/signoff/ulta_site_release
+    signoff run signoff/ulta_top_eco.toml --release --out build/signoff/ulta_top_release
 
-The lock check applies only where sign-off finds the locked limits of the
-specification; elsewhere it reports that it does not apply.
+Release 1.0 is rebuilt by the same `make signoff`, whose first stages give
+its databases byte for byte as in R1 (the partition's `base` and the top's
+`eco2` flow variants, with the partition's views in
+`build/ulta_site/views/`), or alone with `make signoff-1.0`, whose
+configurations are `signoff/ulta_site.toml` and `signoff/ulta_top.toml`.
+Release 1.0's stages read only the frozen `rtl/`, `model/`, `tb/` and flow
+scripts; release 1.1's RTL exists only as the patched copy, so nothing of
+release 1.1 reaches release 1.0's hashes. The lock check applies only where
+sign-off finds the locked limits of the specification; elsewhere it reports
+that it does not apply.
 
 Each stage reruns when the content of its inputs changes. Build outputs go to
 `build/`. `tests/unit/` holds the unit testbenches written with each unit;
@@ -194,7 +295,7 @@ reference model's own bench in Verilator).
 
 ## Documents
 
-The specification is `doc/specification.rst`, the ports and registers
-`doc/interface.rst`, the plan review `doc/design_review.rst`, the partition
+The specification is `doc/specification.rst` (spare cells in section
+8.4), the ports and registers `doc/interface.rst` (REVISION in section 5.5), the plan review `doc/design_review.rst`, the partition
 budgets `doc/partition_budgets.rst` and the notes for chip integration
 `doc/integration.rst`.
