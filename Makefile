@@ -113,7 +113,7 @@ top-mutants:
 .PHONY: ci ci-early
 
 ci: check-phy-views xcheck unit unit-case bench coverage site-mutants top-mutants site-place ci-early top-early \
-    eco-xcheck eco-bench eco-coverage eco-mutants
+    eco-xcheck eco-bench eco-coverage eco-mutants eco-revision-faults
 
 .PHONY: coverage site-coverage top-coverage
 coverage: site-coverage top-coverage
@@ -294,6 +294,7 @@ phy-keepout:
 # flip-flop in use, each of which must fail, and the top
 SCAN_DAMAGED := tests/cases/scan_shift_damaged
 SCAN_SPARE   := tests/cases/scan_shift_spare
+SCAN_SPARE_CASE ?= 1
 scan-shift:
 	scripts/scan_shift/scan_shift.sh $(CHECKS_BUILD)/scan_site ulta_site 2 $(SITE_FINAL)/6_final.v
 	@mkdir -p $(CHECKS_BUILD)/scan_damaged
@@ -302,11 +303,15 @@ scan-shift:
 	! scripts/scan_shift/scan_shift.sh $(CHECKS_BUILD)/scan_damaged/run ulta_site 2 \
 	  $(CHECKS_BUILD)/scan_damaged/ulta_site.v > $(CHECKS_BUILD)/scan_damaged.log 2>&1
 	grep -q "^SCAN SHIFT FAIL: 1 of 2 chains" $(CHECKS_BUILD)/scan_damaged.log
+ifeq ($(SCAN_SPARE_CASE),1)
 	sed -f $(SCAN_SPARE)/ulta_site.sed $(SITE_FINAL)/6_final.v > $(CHECKS_BUILD)/scan_damaged/ulta_site_spare.v
 	! cmp -s $(SITE_FINAL)/6_final.v $(CHECKS_BUILD)/scan_damaged/ulta_site_spare.v
 	! scripts/scan_shift/scan_shift.sh $(CHECKS_BUILD)/scan_damaged/spare ulta_site 2 \
 	  $(CHECKS_BUILD)/scan_damaged/ulta_site_spare.v > $(CHECKS_BUILD)/scan_spare.log 2>&1
 	grep -q "^FAIL  1 scan and 0 plain flip-flops are on no chain" $(CHECKS_BUILD)/scan_spare.log
+else
+	@echo "scan-shift: spare flip-flop case not run, since this layout has no spare cells (release 1.0)"
+endif
 	scripts/scan_shift/scan_shift.sh $(CHECKS_BUILD)/scan_top ulta_top 13 $(TOP_FINAL)/6_final.v $(SITE_FINAL)/6_final.v
 	@echo "scan-shift: partition passes, damaged partition fails, top passes"
 
@@ -328,7 +333,7 @@ antenna-strict:
 	grep -q '"d" => diode, var =>' $(ANTENNA_BUILD)/strict.drc
 	grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $(ANTENNA_BUILD)/strict.drc
 	rm -f $(ANTENNA_BUILD)/antenna.lyrdb
-	klayout -b -r $(ANTENNA_BUILD)/strict.drc -rd input=$(CURDIR)/$(TOP_FINAL)/6_final.gds -rd topcell=ulta_top \
+	klayout -b -r $(ANTENNA_BUILD)/strict.drc -rd input=$(abspath $(TOP_FINAL)/6_final.gds) -rd topcell=ulta_top \
 	  -rd report=$(CURDIR)/$(ANTENNA_BUILD)/antenna.lyrdb > $(ANTENNA_BUILD)/klayout.log 2>&1
 	python3 scripts/antenna_strict.py $(ANTENNA_BUILD)/antenna.lyrdb > $(ANTENNA_BUILD)/verdict.txt || \
 	  { cat $(ANTENNA_BUILD)/verdict.txt; exit 1; }
@@ -378,11 +383,13 @@ signoff: phy-views site-gds site-views top-eco-gds eco-site-gds eco-site-views e
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	exit $$status
 
-# Release 1.0 alone, as run R1 signed it off
+# Release 1.0 alone, as run R1 signed it off. Its record check compares
+# with runs/signoff.csv, which holds release 1.1's figures under the same
+# names, so it fails there on cell area.
 signoff-1.0: phy-views site-gds site-views top-eco-gds
 	status=0; \
 	$(SIGNOFF) run signoff/ulta_site.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ulta_site_1_0 || status=1; \
 	$(SIGNOFF) run signoff/ulta_top.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ulta_top_1_0 || status=1; \
 	$(MAKE) --no-print-directory project-checks TOP_FINAL=$(TOP_ECO_RESULTS) SITE_FINAL=$(SITE_RESULTS) \
-	  CHECKS_BUILD=build/checks_1_0 || status=1; \
+	  CHECKS_BUILD=build/checks_1_0 SCAN_SPARE_CASE=0 || status=1; \
 	exit $$status

@@ -136,7 +136,7 @@ levels. The changes are listed in the same form as the findings above.
      - Software cannot tell release 1.1 from release 1.0, since no register holds the release
      - medium
      - REVISION at 0x00C reads 0x00000101, and a write to it is ignored with OKAY (interface specification 5.5); each bit is a tie cell with a spare of the other value beside it, for a metal-only change in a later release; release 1.0 answers 0x00C with SLVERR
-     - release 1.1 top bench (make eco-bench): every run reads REVISION after reset, every run with loop updates reads it while a correlation is busy, and workload and core_reset write it and read it back; release 1.1 mutants (make eco-mutants); layout sign-off run R2
+     - release 1.1 top bench (make eco-bench): every run reads REVISION after reset, every run with loop updates reads it while a correlation is busy, and workload and core_reset write it and read it back; release 1.1 mutants (make eco-mutants) and four REVISION faults on which the bench must fail (make eco-revision-faults); layout sign-off run R2
    * - E2
      - A later fix cannot be made in metal alone, since neither level carries spare cells
      - medium

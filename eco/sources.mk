@@ -65,3 +65,33 @@ eco-xcheck: eco-sources
 	vvp -n $(ECO_XCHECK_BUILD)/xcheck.vvp > $(ECO_XCHECK_BUILD)/xcheck.log 2>&1 || { cat $(ECO_XCHECK_BUILD)/xcheck.log; exit 1; }
 	grep -q "^XCHECK PASS" $(ECO_XCHECK_BUILD)/xcheck.log
 	@echo "eco-xcheck: release 1.1 RTL passes"
+
+# ----------------------------------------------------------------------------
+# REVISION faults
+# ----------------------------------------------------------------------------
+
+# No drawn mutant falls in the REVISION logic, so each of these faults is
+# made in a copy of the patched register file, and the release 1.1 bench
+# must fail on it
+ECO_REVISION_FAULTS := $(sort $(wildcard tests/cases/revision_mutants/*.sed))
+ECO_REVISION_BUILD  := $(ECO_SOURCES)/revision_faults
+
+.PHONY: eco-revision-faults
+eco-revision-faults: eco-sources
+	@test -n "$(ECO_REVISION_FAULTS)" || { echo "eco-revision-faults: no faults listed"; exit 1; }
+	@for fault in $(ECO_REVISION_FAULTS); do \
+	  name=$$(basename $$fault .sed); dir=$(ECO_REVISION_BUILD)/$$name; \
+	  rm -rf $$dir && mkdir -p $$dir || exit 1; \
+	  sed -f $$fault $(ECO_SOURCES)/rtl/ulta_regfile.sv > $$dir/ulta_regfile.sv || exit 1; \
+	  ! cmp -s $(ECO_SOURCES)/rtl/ulta_regfile.sv $$dir/ulta_regfile.sv || { echo "$$name: the fault changes nothing"; exit 1; }; \
+	  $(PYTHON) -c "import json,sys; d=json.load(open('$(ECO_DESIGN)')); \
+	    d['files']=[sys.argv[1] if f=='$(ECO_SOURCES)/rtl/ulta_regfile.sv' else f for f in d['files']]; \
+	    json.dump(d, open(sys.argv[2], 'w'), indent=2)" $$dir/ulta_regfile.sv $$dir/design.json || exit 1; \
+	  grep -q "$$dir/ulta_regfile.sv" $$dir/design.json || { echo "$$name: design file not redirected"; exit 1; }; \
+	  sed 's|^design *=.*|design = "'$$dir'/design.json"|' $(ECO_CONFIG) > $$dir/config.toml; \
+	  if $(SIGNOFF) run $$dir/config.toml --only bench -j $(NUM_CORES) --out $$dir/out > $$dir/signoff.log 2>&1; then \
+	    echo "$$name: the release 1.1 bench passes, it must fail"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL  bench" $$dir/signoff.log || { echo "$$name: no bench failure"; tail -3 $$dir/signoff.log; exit 1; }; \
+	  echo "$$name: the release 1.1 bench fails, as it must"; \
+	done

@@ -93,7 +93,14 @@ neither `make signoff` nor `make handoff` reads. R1's routed databases of
 both levels have the same SHA-256 as those of the clean rebuild of f3e0551
 (runs S5 and T5), and every figure that sign-off recorded is the same.
 Run R2 rebuilt release 1.0's databases byte for byte as the base of
-release 1.1. `make signoff-1.0` signs off release 1.0 alone.
+release 1.1. `make signoff-1.0` signs off release 1.0 alone with its own
+configurations. Run once after R2 on a build folder holding release 1.0's
+databases (not a clean run), it gave the verdicts of R1 at every check but
+`record`, which compares with `runs/signoff.csv`, now holding release 1.1's
+figures under the same level names (cell area 4.5% and 5.5% lower), and,
+at the top, `levels`, which follows the partition's verdict. Its project
+checks exposed two faults of their recipes on release 1.0's layout, both
+fixed after R2 (see open items); with the fixes every project check passes on release 1.0's layouts.
 
 | Level | `signoff run` | `signoff run --release` |
 |---|---|---|
@@ -186,8 +193,9 @@ the partition 877.44 x 782.46 um (specification, section 8.2).
   3, 7, 24, 27 and control 98 in R2; the draw moved R1's survivor 2 to
   number 3) and change no output that the specification fixes; run record
   T5 gives each verdict.
-  None of the drawn mutants fell in the REVISION logic; four made by hand
-  there were each caught by the release 1.1 bench.
+  None of the drawn mutants fell in the REVISION logic, so `make
+  eco-revision-faults` (run in CI) makes four faults there (value bits,
+  field position, decode), and the release 1.1 bench fails on each.
 - The strict antenna reading finds two gates at 201.3 in the north corridor,
   within the 220 that may stand; T4's two PHY-band gates (405 and 570) were
   not traced by name, since T4's database was not kept.
@@ -210,6 +218,13 @@ the partition 877.44 x 782.46 um (specification, section 8.2).
   moved checkout reran detailed routing; release 1.1 fixed that rule in
   `flow/ulta_top/top.mk`, which changes no output (R2 rebuilt R1's
   databases byte for byte).
+- After R2, `make signoff-1.0` found two faults in the project checks'
+  recipes on release 1.0's layout, both fixed in the Makefile after the
+  release commit: the scan check's new spare case needs spare cells, and
+  now runs only for release 1.1 (`SCAN_SPARE_CASE`, with a line saying it
+  did not run), and the strict antenna check joined the workspace path to
+  an absolute layout path. Neither changes what `make signoff` runs for
+  release 1.1.
 - The locked `cells` limits are planned sizes with a 1.5 times allowance,
   which puts the bound at about twice each estimate. Measured sizes are
   given in the table above.
@@ -246,9 +261,9 @@ The test command, which CI runs:
 It runs the PHY view check, the four-state reset check and the unit
 testbenches, the partition and top testbenches, coverage and mutants of both
 levels under `signoff` for release 1.0's sources and for release 1.1's
-patched copy (with its four-state check), the partition's flow through
-placement with `signoff --early` on it, and `signoff --early` on the top
-synthesized with the partition as a black box. Other targets:
+patched copy (with its four-state check and its REVISION faults), the
+partition's flow through placement with `signoff --early` on it, and
+`signoff --early` on the top synthesized with the partition as a black box. Other targets:
 
 | Target | Does |
 |---|---|
@@ -266,6 +281,7 @@ synthesized with the partition as a black box. Other targets:
 | `make project-checks` | flat timing, VDDA, PHY keep-out, scan shift and the strict antenna reading on release 1.1's routed top, each also on a damaged case that must fail |
 | `make bench`, `coverage`, `site-mutants`, `top-mutants` | testbenches, coverage and mutants under `signoff`, release 1.0 |
 | `make eco-bench`, `eco-coverage`, `eco-mutants` | the same for the top of release 1.1 |
+| `make eco-revision-faults` | four REVISION faults in copies of release 1.1's register file, on each of which the release 1.1 bench must fail |
 | `make handoff`, `handoff-check` | GDS, abstract LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode of both levels of release 1.1, with the PHY's views, into `build/handoff/`; then every view read back and both levels' Liberty held to their flat port timing |
 | `make flat-report` | flat timing of both levels, each corner and mode, with sign-off's parasitics; `FLAT_CELL_LIB_DIR` picks the standard-cell Liberty (default: the kit's revision 0.1.4) |
 
