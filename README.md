@@ -30,7 +30,12 @@ which keep their placed cells, clock trees, pins and outlines. R2 was one
 `make signoff` in a clean checkout with an empty build folder, which
 rebuilt release 1.0's databases as R1 did (the same SHA-256) and then ran
 the ECO stages, sign-off and the project checks; then `make handoff`,
-whose check passes, and `signoff run --release` at each level.
+whose check passes, and `signoff run --release` at each level. The commits
+after c4e9306 add documents and run records, the REVISION fault check of
+CI, and two fixes to project-check recipes that only release 1.0's
+`make signoff-1.0` reaches (open items); `make signoff` and `make handoff`
+run the same for release 1.1 as in R2. Every figure in this README comes
+from R2 unless it names another run.
 
 | Level | `signoff run` | `signoff run --release` |
 |---|---|---|
