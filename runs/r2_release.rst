@@ -199,7 +199,10 @@ passed. Each level's Liberty agrees with its own flat port timing, with
 sign-off's parasitics, within 0.001 ns (partition) and 0.003 ns (top) at the
 slow and the fast corner, against the margin of 0.05 ns that the integration
 notes state; scan and reset ports included. Every one of the partition LEF's
-85 inputs has ``ANTENNAGATEAREA``. The damaged copies failed: the
+85 inputs has ``ANTENNAGATEAREA``. With these figures the top's
+``antenna`` check of R2 counts the partitions' inputs, which R1's noted it
+could not ("not checked, for want of ANTENNAGATEAREA in the LEF: the inputs
+of ulta_site"), and finds no net over the rule. The damaged copies failed: the
 partition's slow view replaced by its fast one in 10 checks, the top's in
 14, and both antenna copies on ``lane_valid``. Release 1.0's partition view
 missed the same check by 0.058 ns at the slow corner (integration notes,

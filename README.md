@@ -53,7 +53,9 @@ Liberty views to their own flat port timing, scan and reset ports included:
 the partition's agree within 0.001 ns and the top's within
 0.003 ns at the slow and fast corners, against a margin of 0.05 ns
 (`runs/r2_handoff_check.txt`). Its partition LEF carries every pin's antenna
-figures, and each level's netlist is its layout's, antenna diodes included.
+figures, with which the top's antenna check now counts the partitions'
+inputs (R1's noted that it could not) and finds no violation, and each
+level's netlist is its layout's, antenna diodes included.
 
 The ECO, as sign-off's `frozen` check counts it (`runs/r2_release.rst`
 gives the cells by kind, the timing before and after, and the marked
