@@ -193,8 +193,14 @@ $(SITE_RESULTS)/6_final.odb: $(SITE_BUILD)/route.sha256 | $(SITE_RESULTS)/3_plac
 $(SITE_RESULTS)/6_final.gds: $(SITE_RESULTS)/6_final.odb
 	$(SITE_ORFS) do-gds
 
-# One corner per session
-$(SITE_VIEWS)/ulta_site_%.lib: $(SITE_RESULTS)/6_final.odb flow/ulta_site/abstract.tcl $(SITE_SDC)
+# One corner per session. The script and SDC count by their content, through
+# a hash file, so that a new checkout of the same sources rebuilds nothing
+$(SITE_BUILD)/views.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum flow/ulta_site/abstract.tcl $(SITE_SDC) | sha256sum > $@.tmp
+	$(update_hash)
+
+$(SITE_VIEWS)/ulta_site_%.lib: $(SITE_RESULTS)/6_final.odb $(SITE_BUILD)/views.sha256
 	$(SITE_ORFS) CORNERS=$* ULTA_ABSTRACT=1 ULTA_VIEW_DIR=$(CURDIR)/$(SITE_VIEWS) \
 	  RUN_SCRIPT=$(CURDIR)/flow/ulta_site/abstract.tcl run
 
@@ -261,6 +267,9 @@ flat-timing:
 # extracts from its own copy of each database, which for these layouts is
 # the same file, so a sign-off folder of another release fails the
 # comparison. FLAT_TOP_SIGNOFF and FLAT_SITE_SIGNOFF name other sign-off runs.
+# The standard cells are timed with the kit's own Liberty unless
+# FLAT_CELL_LIB_DIR names the flow platform's, which sign-off reads. All four
+# sessions run, and the target fails after them if any of them failed.
 FLAT_REPORT_BUILD := $(CHECKS_BUILD)/flat_report
 FLAT_TOP_SIGNOFF   = $(SIGNOFF_OUT)/ulta_top_1_2
 FLAT_SITE_SIGNOFF  = $(SIGNOFF_OUT)/ulta_site
@@ -273,7 +282,8 @@ flat-report:
 	  { echo "flat-report: $(FLAT_TOP_SIGNOFF) holds no extraction of $(TOP_FINAL)"; exit 1; }
 	cmp -s $(SITE_FINAL)/6_final.odb $(FLAT_SITE_SIGNOFF)/layout/final.odb || \
 	  { echo "flat-report: $(FLAT_SITE_SIGNOFF) holds no extraction of $(SITE_FINAL)"; exit 1; }
-	@for corner in slow fast; do \
+	@failed=""; \
+	for corner in slow fast; do \
 	  case $$corner in slow) lib=slow_1p08V_125C;; fast) lib=fast_1p32V_m40C;; esac; \
 	  for mode in func shift; do \
 	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP=$(TOP_FINAL) FLAT_SITE=$(SITE_FINAL) \
@@ -282,9 +292,10 @@ flat-report:
 	      $(STA) -no_init -exit scripts/flat_report.tcl > $(FLAT_REPORT_BUILD)/$${mode}_$$corner.log 2>&1; \
 	    status=$$?; \
 	    grep -E '^(pass|FAIL|clock|group) |^flat_report|^Error' $(FLAT_REPORT_BUILD)/$${mode}_$$corner.log; \
-	    test $$status -eq 0 || exit 1; \
+	    test $$status -eq 0 || failed="$$failed $${mode}_$$corner"; \
 	  done; \
-	done
+	done; \
+	test -z "$$failed" || { echo "flat-report: failed in$$failed"; exit 1; }
 	@echo "flat-report: both corners, both modes pass"
 
 # Routed top, or the placed one until it is routed; the narrow strap must fail

@@ -57,7 +57,18 @@ ECO_SITE_RC := $(SITE_BUILD)/$(ECO_VARIANT)_rc
 $(ECO_SITE_RC)/parasitics/slow_1p08V_125C.spef: $(ECO_SITE_RESULTS)/6_final.odb
 	$(SIGNOFF) run signoff/ulta_site_eco.toml --only parasitics -j $(NUM_CORES) --out $(ECO_SITE_RC)
 
-$(ECO_SITE_VIEWS)/ulta_site_%.lib: $(ECO_SITE_RC)/parasitics/slow_1p08V_125C.spef eco/ulta_site_abstract.tcl
+# The scripts count by their content, through hash files, as the stages do
+$(SITE_BUILD)/$(ECO_VARIANT)_views.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum eco/ulta_site_abstract.tcl | sha256sum > $@.tmp
+	$(eco_hash)
+
+$(SITE_BUILD)/$(ECO_VARIANT)_lef.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum scripts/lef_antenna.tcl | sha256sum > $@.tmp
+	$(eco_hash)
+
+$(ECO_SITE_VIEWS)/ulta_site_%.lib: $(ECO_SITE_RC)/parasitics/slow_1p08V_125C.spef $(SITE_BUILD)/$(ECO_VARIANT)_views.sha256
 	$(SITE_ORFS) FLOW_VARIANT=$(ECO_VARIANT) CORNERS=$* ULTA_ABSTRACT=1 \
 	  ULTA_VIEW_DIR=$(CURDIR)/$(ECO_SITE_VIEWS)/abstract_$* \
 	  ULTA_VIEW_SPEF=$(CURDIR)/$(ECO_SITE_RC)/parasitics/$(call corner_suffix,$*).spef \
@@ -65,7 +76,7 @@ $(ECO_SITE_VIEWS)/ulta_site_%.lib: $(ECO_SITE_RC)/parasitics/slow_1p08V_125C.spe
 	cp $(ECO_SITE_VIEWS)/abstract_$*/ulta_site_$*.lib $@
 
 $(ECO_SITE_VIEWS)/ulta_site.lef: $(ECO_SITE_VIEWS)/ulta_site_slow.lib $(ECO_SITE_VIEWS)/ulta_site_typ.lib \
-                                 $(ECO_SITE_VIEWS)/ulta_site_fast.lib scripts/lef_antenna.tcl
+                                 $(ECO_SITE_VIEWS)/ulta_site_fast.lib $(SITE_BUILD)/$(ECO_VARIANT)_lef.sha256
 	cmp $(SITE_VIEWS)/ulta_site.lef $(ECO_SITE_VIEWS)/abstract_slow/ulta_site.lef
 	ANTENNA_ODB=$(ECO_SITE_RESULTS)/6_final.odb ANTENNA_LEF_IN=$(ECO_SITE_VIEWS)/abstract_slow/ulta_site.lef \
 	  ANTENNA_LEF_OUT=$@ $(OPENROAD) -no_init -exit scripts/lef_antenna.tcl > $(ECO_SITE_VIEWS)/lef_antenna.log 2>&1 || \
