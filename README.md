@@ -214,8 +214,8 @@ copy (revision 0.1.4), which is slower.
 | Core clock, setup, slow corner with OCV | slack >= 0 | partition +0.307 ns; top +0.022 ns (R2: +0.298 ns) | R3 |
 | Hold, fast corner | slack >= 0 | partition +0.057 ns; top +0.087 ns | R3 |
 | AXI4-Lite clock, 61.44 MHz, and its crossings | slack >= 0 | every setup and hold item of both clocks passes; crossings pass | R3 |
-| PHY port, 5.29 ns each way, flat with parasitics | slack >= 0 | +1.658 ns from the PHY, +0.753 ns into it (slow); hold +0.097 ns into it (fast) [0.1.4: +1.623, +0.713, +0.087] | R2, flat timing record (`runs/r2_flat_timing.rst`) |
-| Whole design flat, both levels | slack >= 0 | setup +0.298 ns (slow), hold +0.046 ns (fast) [0.1.4: +0.061, +0.020]; `clk_core` skew 0.523 ns over all flip-flops | R2, flat timing record |
+| PHY port, 5.29 ns each way, flat with parasitics | slack >= 0 | +1.655 ns from the PHY, +0.755 ns into it (slow); hold +0.096 ns into it (fast) [0.1.4: +1.620, +0.715, +0.086] | R3, flat timing record (`runs/r3_flat_timing.rst`) |
+| Whole design flat, both levels | slack >= 0 | setup +0.022 ns (slow), hold +0.046 ns (fast) [0.1.4: **-0.079** on release 1.2's new read path, +0.020]; `clk_core` skew 0.521 ns over all flip-flops | R3, flat timing record |
 | PHY clock pin against its interface flops | 100 ps | 86 ps slow, 55 ps fast on the routed layout with sign-off's parasitics (48 and 35 ps after the tree) | T5 (release 1.0; the ECO added no cell on that tree), integration notes |
 | North sample bus, 3.3 ns | slack >= 0 | +2.301 ns (output setup, slow) | R2 |
 | Latency beyond the programmed delay | <= 23 cycles, fixed | 22 cycles (9 in + 13 out), spread 0 | R2 bench |
@@ -250,10 +250,11 @@ the partition 877.44 x 782.46 um (specification, section 8.2).
 - Top parasitics: the eight serial lane nets carry no wire, since each port
   lies on its PHY pin at the die edge, and sign-off's parasitics check
   counts them as unannotated. This stands as a limit of the command (a
-  `tool:` row), tried again with signoff 1.6d in R1 and R2; `make
-  phy-keepout` checks instead that each port overlaps its PHY pin. It is the
-  only reason the top is not signed off, and the only failure of its
-  release run.
+  `tool:` row), tried again with signoff 1.6d in R1, R2 and R3 and once
+  more on R3's databases after R3, with the same result; `make
+  phy-keepout` checks instead that each port overlaps its PHY pin. It was
+  the only reason release 1.1's top was not signed off; release 1.2's top
+  is open on two more rows (section Release 1.2).
 - Spare cells: the channels between partitions hold about 1,070 top-level
   cells but, as the specification requires, no spare group, so a point there
   lies up to 850.8 um from a group. A fix of 10 flip-flops at the west end
@@ -278,9 +279,14 @@ the partition 877.44 x 782.46 um (specification, section 8.2).
   not traced by name, since T4's database was not kept.
 - Two revisions of the standard-cell Liberty are installed: the flow
   platform's 0.1.3, which the flow, sign-off and every hand-off view use,
-  and the kit's own 0.1.4, which is slower. Flat timing with 0.1.4 still
-  closes (setup +0.061 ns, hold +0.020 ns), but with less margin; no stage
-  implements or signs off against 0.1.4 (`runs/r2_flat_timing.rst`).
+  and the kit's own 0.1.4, which is slower. With 0.1.4, flat timing of
+  release 1.1 closed (setup +0.061 ns, hold +0.020 ns, run R2), but release
+  1.2's new read path of `STATUS` bit 1 misses setup at the slow corner by
+  0.079 ns (+0.022 ns with 0.1.3, as sign-off reads it); every other path
+  closes (`runs/r3_flat_timing.rst`). No stage implements or signs off
+  against 0.1.4, and `make flat-report`, which uses 0.1.4 unless told
+  otherwise, fails on release 1.2 for this path. Mending it needs another
+  metal ECO and a new release of the top; none has been made.
 - Release 1.0's partition Liberty view is 0.058 ns optimistic on the status
   outputs at the slow corner, because it was written from the flow's
   extraction; release 1.1's views are written from sign-off's extraction
@@ -297,7 +303,9 @@ the partition 877.44 x 782.46 um (specification, section 8.2).
 - Release 1.2's routing session reports five overlaps, each between a net
   and its own branch, which the merge joins; DRC and LVS pass on the merged
   layout. Groups g05 and g10 have no spare flip-flop left.
-- `make flat-report` was not run on release 1.2 in R3.
+- `make flat-report` ran on R3's databases after R3, with both Liberty
+  revisions (`runs/r3_flat_timing.rst`); the typical corner was not timed
+  flat.
 - The route stage's hash of release 1.0's top held the checkout's path, so a
   moved checkout reran detailed routing; release 1.1 fixed that rule in
   `flow/ulta_top/top.mk`, which changes no output (R2 rebuilt R1's
@@ -345,7 +353,8 @@ The test command, which CI runs:
 It runs the PHY view check, the four-state reset check and the unit
 testbenches, the partition and top testbenches, coverage and mutants of both
 levels under `signoff` for release 1.0's sources and for release 1.1's
-patched copy (with its four-state check and its REVISION faults), the
+patched copy (with its four-state check and its REVISION faults), release
+1.2's bench, coverage, mutants, four-state check and LOCK_LOST faults, the
 partition's flow through placement with `signoff --early` on it, and
 `signoff --early` on the top synthesized with the partition as a black box. Other targets:
 
@@ -365,12 +374,12 @@ partition's flow through placement with `signoff --early` on it, and
 | `make unit`, `unit-case` | the unit testbenches, and one of them on a damaged copy, which must fail |
 | `make phy-views`, `check-phy-views` | PHY LEF and Liberty from their generator, and their check |
 | `make xcheck`, `eco-xcheck` | four-state reset check of the top in Icarus, release 1.0 and 1.1 |
-| `make project-checks` | flat timing, VDDA, PHY keep-out, scan shift and the strict antenna reading on release 1.1's routed top, each also on a damaged case that must fail |
+| `make project-checks` | flat timing, VDDA, PHY keep-out, scan shift and the strict antenna reading on release 1.2's routed top (`TOP_FINAL` names another), each also on a damaged case that must fail |
 | `make bench`, `coverage`, `site-mutants`, `top-mutants` | testbenches, coverage and mutants under `signoff`, release 1.0 |
 | `make eco-bench`, `eco-coverage`, `eco-mutants` | the same for the top of release 1.1 |
 | `make eco-revision-faults` | four REVISION faults in copies of release 1.1's register file, on each of which the release 1.1 bench must fail |
-| `make handoff`, `handoff-check` | GDS, abstract LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode of both levels of release 1.1, with the PHY's views, into `build/handoff/`; then every view read back and both levels' Liberty held to their flat port timing |
-| `make flat-report` | flat timing of both levels, each corner and mode, with sign-off's parasitics; `FLAT_CELL_LIB_DIR` picks the standard-cell Liberty (default: the kit's revision 0.1.4) |
+| `make handoff`, `handoff-check` | GDS, abstract LEF, Liberty per corner and mode, netlist, SPEF per corner and SDC per mode of release 1.2's top and release 1.1's partition, with the PHY's views, into `build/handoff/`; then every view read back and both levels' Liberty held to their flat port timing at slow, typical and fast in functional and shift mode |
+| `make flat-report` | flat timing of both levels, each corner and mode in a session of its own, with sign-off's parasitics; `FLAT_CELL_LIB_DIR` picks the standard-cell Liberty (default: the kit's revision 0.1.4); all four sessions run, and the target fails after them if one failed |
 
 To rebuild release 1.2 from committed files alone, from a clean checkout
 with an empty `build/` (times of run R3):
