@@ -28,6 +28,10 @@ R1      ulta_site   PASS (5)         +0.308     0         +0.055      0         
 R1      ulta_top    OPEN (4) (5)     +0.291     0         +0.086      20 (2)     0           3,664,620     r1_release.rst
 R2      ulta_site   PASS (6)         +0.307     0         +0.057      0          0           238,276       r2_release.rst
 R2      ulta_top    OPEN (4) (6)     +0.298     0         +0.086      - (7)      0           3,688,020     r2_release.rst
+R3      ulta_site   PASS (8)         +0.307     0         +0.057      0          0           238,276       r3_release.rst
+R3      ulta_top    OPEN (8)         +0.022     0         +0.087      - (7)      0           3,688,020     r3_release.rst
+R4      ulta_site   PASS (9)         +0.307     0         +0.057      0          0           238,276       r4_rebuild.rst
+R4      ulta_top    OPEN (9)         +0.022     0         +0.087      - (7)      0           3,688,020     r4_rebuild.rst
 ======  ==========  ===============  =========  ========  ==========  =========  ==========  ============  ===============================
 
 (1) Before the clock tree and before hold repair, with ideal clocks.
@@ -59,3 +63,16 @@ the top fails on the parasitics row alone.
 (7) The ECO's incremental global routing reports no overflow figure;
 release 1.0's full global routing of the top left the overflow of note (2),
 and detailed routing ended clean in both.
+
+(8) R3 is the run of release 1.2: releases 1.0 and 1.1 rebuilt from an
+empty build folder at commit 8c97e2f (byte for byte R2's), then the metal
+ECO of the top, sign-off, hand-off (``r3_handoff_check.txt``) and, after
+the run, flat timing (``r3_flat_timing.rst``). The partition is release
+1.1's. The top is open on three rows of ``signoff/pending``: parasitics,
+mutants (25 of 30) and the ``cells_added`` goal; with the release bars the
+partition passes and the top fails on those three.
+
+(9) R4 rebuilt R3 from an empty build folder at commit bd7e69a, which
+changes only two Makefile recipes; every database and view equals R3's and
+every recorded figure too. The partition's control mutants were 19 of 20
+(R3: 20 of 20), one proof having ended at its time limit.

@@ -74,11 +74,14 @@ electrical, slack and levels pass. The three open checks stand in
   carry no wire, as in R1 and R2; tried again in R3 with the same result.
 - mutants (``ulta_top-release_1_2``): 25 of 30 caught against a bar of 26,
   control 19 of 20. Survivor 25, ``sts_lock`` without reset, is new. Release
-  1.1 proved it changes no output, but ``lock_last`` now samples
-  ``sts_lock`` one cycle after reset, and the proof cuts out the partitions,
-  whose lock output then may be 1 during a core reset. In the design each
-  partition's deframer clears it when the core reset asserts, and no input
-  within the specification shows the difference. Survivors 3, 7, 24 and 27
+  1.1's sign-off found it equivalent, but ``lock_last`` now samples
+  ``sts_lock``, and R3's proof of it over the whole design ended at
+  sign-off's time limit with no verdict (its proof log is empty; only the
+  SRAMs, the PHY and the clock gate cell are boxed, so the partitions are in
+  the proof). Each partition's deframer clears its lock output when the
+  core reset asserts, and no input within the specification shows the
+  difference. An earlier version of this record said that the proof cuts
+  out the partitions; the list of boxed cells shows it does not. Survivors 3, 7, 24 and 27
   are release 1.1's. No better test was found; the bar is missed.
 - goals, ``cells_added`` (``ulta_top-release_1_2``, a ``tool:`` row): the
   figure is 2, the ties ``rev_alt_0`` and ``rev_alt_1``, which release 1.1

@@ -34,9 +34,16 @@ partition is release 1.1's, unchanged. R3 was one `make signoff` in a clean
 checkout with an empty build folder (92 min, exit 0), which rebuilt releases
 1.0 and 1.1 byte for byte as in R2 and then ran the release 1.2 ECO, sign-off
 and the project checks; then `make handoff`, whose check passes, and
-`signoff run --release` at each level. The commits after 8c97e2f change
-only documents and run records. Every figure in this README comes from R3
-unless it names another run.
+`signoff run --release` at each level. Of the commits after 8c97e2f,
+bd7e69a changes two Makefile recipes (the partition's views follow their
+scripts' content, not their dates, and `make flat-report` runs all its
+sessions before it fails), and the others change only documents and run
+records. Run R4 (`runs/r4_rebuild.rst`) rebuilt everything from bd7e69a
+in a clean checkout with an empty build folder: every database and view
+came out byte for byte as in R3, with the same verdicts and figures, and a
+new checkout of the same sources on a finished build now starts no flow
+session. Every figure in this README comes from R3 unless it names another
+run.
 
 | Level | `signoff run` | `signoff run --release` |
 |---|---|---|
@@ -50,10 +57,14 @@ three rows of `signoff/pending`:
   carry no wire), tried again in R3 with the same result;
 - mutants, a miss of release 1.2: 25 of 30 caught against a bar of 26
   (control 19 of 20). Survivor 25, `sts_lock` without reset, was proved
-  harmless in release 1.1, but `LOCK_LOST` now samples `sts_lock`, and the
-  proof cuts out the partitions, whose lock output the design clears at
-  once in a core reset. No input within the specification shows the
-  difference, and no better test was found;
+  harmless in release 1.1, but `LOCK_LOST` now samples `sts_lock`, and
+  sign-off's proof over the whole design, partitions included, ended at
+  its time limit with no verdict. The partitions clear their lock output at
+  once in a core reset, so no input within the specification shows the
+  difference, and no better test was found. (An earlier version of this
+  text said that the proof cuts out the partitions; the proof's list of
+  boxed cells, the SRAMs, the PHY and the clock gate cell, shows it does
+  not.);
 - goals, a `tool:` row on `cells_added`: the figure counts the two REVISION
   ties that release 1.1 placed with open outputs as added, because it
   compares netlists, which leave such cells out. `make rel12-new-cells`
@@ -303,6 +314,11 @@ the partition 877.44 x 782.46 um (specification, section 8.2).
 - Release 1.2's routing session reports five overlaps, each between a net
   and its own branch, which the merge joins; DRC and LVS pass on the merged
   layout. Groups g05 and g10 have no spare flip-flop left.
+- Sign-off gives each mutant's proof 20 s of processor time, so a
+  verdict can change between runs of the same inputs: the partition's
+  control mutant 102 was proved equivalent in R3 (15.0 s) and undecided in
+  R4, which gave 19 of 20 against R3's 20 of 20 (bar 14;
+  `runs/r4_rebuild.rst`).
 - `make flat-report` ran on R3's databases after R3, with both Liberty
   revisions (`runs/r3_flat_timing.rst`); the typical corner was not timed
   flat.
