@@ -268,7 +268,7 @@ flat-timing:
 # the same file, so a sign-off folder of another release fails the
 # comparison. FLAT_TOP_SIGNOFF and FLAT_SITE_SIGNOFF name other sign-off runs.
 # The standard cells are timed with the kit's own Liberty unless
-# FLAT_CELL_LIB_DIR names the flow platform's, which sign-off reads. All four
+# FLAT_CELL_LIB_DIR names the flow platform's, which sign-off reads. All six
 # sessions run, and the target fails after them if any of them failed.
 FLAT_REPORT_BUILD := $(CHECKS_BUILD)/flat_report
 FLAT_TOP_SIGNOFF   = $(SIGNOFF_OUT)/ulta_top_1_2
@@ -283,8 +283,8 @@ flat-report:
 	cmp -s $(SITE_FINAL)/6_final.odb $(FLAT_SITE_SIGNOFF)/layout/final.odb || \
 	  { echo "flat-report: $(FLAT_SITE_SIGNOFF) holds no extraction of $(SITE_FINAL)"; exit 1; }
 	@failed=""; \
-	for corner in slow fast; do \
-	  case $$corner in slow) lib=slow_1p08V_125C;; fast) lib=fast_1p32V_m40C;; esac; \
+	for corner in slow typ fast; do \
+	  case $$corner in slow) lib=slow_1p08V_125C;; typ) lib=typ_1p20V_25C;; fast) lib=fast_1p32V_m40C;; esac; \
 	  for mode in func shift; do \
 	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP=$(TOP_FINAL) FLAT_SITE=$(SITE_FINAL) \
 	    FLAT_TOP_NETLIST=$(FLAT_REPORT_BUILD)/ulta_top_flat.v FLAT_SITE_NETLIST=$(FLAT_REPORT_BUILD)/ulta_site_flat.v \
@@ -296,7 +296,7 @@ flat-report:
 	  done; \
 	done; \
 	test -z "$$failed" || { echo "flat-report: failed in$$failed"; exit 1; }
-	@echo "flat-report: both corners, both modes pass"
+	@echo "flat-report: three corners, both modes pass"
 
 # Routed top, or the placed one until it is routed; the narrow strap must fail
 VDDA_DB      = $(firstword $(wildcard $(TOP_FINAL)/6_final.odb) $(TOP_FINAL)/3_place.odb)

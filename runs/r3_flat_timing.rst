@@ -11,8 +11,8 @@ routed top (flow variant ``release_1_2``) flat with the four copies of
 release 1.1's partition (``release_1_1``), each level with the netlist
 written from its database (antenna diodes included) and the parasitics
 that sign-off extracted in R3. With the standard-cell Liberty that the flow
-and sign-off read (revision 0.1.3), every path closes at both corners in
-both modes, the PHY port included, and the worst setup path equals the
+and sign-off read (revision 0.1.3), every path closes at the slow, typical
+and fast corners in both modes, the PHY port included, and the worst setup path equals the
 top's sign-off figure. With the kit's own Liberty (revision 0.1.4), the
 new read path of ``STATUS`` bit 1 misses setup by 0.079 ns at the slow
 corner; every other path closes.
@@ -37,9 +37,16 @@ pass and fail lines, byte for byte, and ended with::
 
     flat-report: failed in func_slow
 
-Each of the eight sessions found parasitics on every loaded net (3,979
-drivers unannotated, none with a load) and no parasitic naming an object
-missing from the netlists. The typical corner was not timed flat.
+The recipe of the commit after bd7e69a adds the typical corner (six
+sessions). Run in the same way from a checkout of it on R3's build, once
+with each revision (``build/checks_report_013_3c`` and
+``build/checks_report_014_3c``, 15:46 to 15:53 UTC), it passed every
+session with revision 0.1.3 and failed only ``func_slow`` with 0.1.4; its
+slow and fast lines equal those of the first runs, byte for byte.
+
+Each session found parasitics on every loaded net (3,979 drivers
+unannotated, none with a load) and no parasitic naming an object missing
+from the netlists.
 
 2. Worst paths
 ==============
@@ -101,6 +108,31 @@ project's flat timing check of ``make signoff`` (the flow's own
 extraction, revision 0.1.4) found 0.297 ns as the design's worst setup
 slack, on another path. The miss is listed as open in the README. It is
 not mended: a mend would be a new metal ECO and a new release of the top.
+
+Typical corner
+--------------
+
+At the typical corner (sign-off's typical extraction; functional mode)
+every path closes with both revisions:
+
+============================  ======  ===========  ===========
+Path                          Check   Typ, 0.1.3   Typ, 0.1.4
+============================  ======  ===========  ===========
+Whole design                  setup   1.499        1.469
+Whole design                  hold    0.123        0.094
+Through the metal patch       setup   3.263        3.191
+Through the metal patch       hold    0.318        0.315
+PHY outputs to ``u_phy_if``   setup   1.898        1.872
+``u_phy_if`` to PHY inputs    setup   1.499        1.469
+``u_phy_if`` to PHY inputs    hold    0.198        0.187
+Into a partition              hold    0.533        0.498
+Out of a partition            hold    0.355        0.317
+============================  ======  ===========  ===========
+
+The worst setup path is the PHY's control port (sign-off's typical setup
+figure for the top is the same 1.499 ns); the worst hold path is the
+partition's SRAM address, as at the other corners. The ``clk_core`` skew
+over all flip-flops is 0.382 ns.
 
 4. Clock insertion delay and skew
 =================================

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Run from the project's root: sta -no_init -exit scripts/flat_report.tcl
-# FLAT_CORNER is slow or fast and FLAT_MODE func or shift, one of each per
+# FLAT_CORNER is slow, typ or fast and FLAT_MODE func or shift, one of each per
 # session. FLAT_TOP_NETLIST and FLAT_SITE_NETLIST name the two levels'
 # netlists as flat_netlist.tcl writes them, FLAT_TOP_SPEF and FLAT_SITE_SPEF
 # other parasitics than the flow's own. A missing file, a path that is not
@@ -45,13 +45,18 @@ switch $corner {
     set sram_corner slow_1p08V_125C
     set phy_corner  slow_1p08V_125C
   }
+  typ {
+    set cell_corner typ_1p20V_25C
+    set sram_corner typ_1p20V_25C
+    set phy_corner  typ_1p20V_25C
+  }
   fast {
     set cell_corner fast_1p32V_m40C
     set sram_corner fast_1p32V_m55C
     set phy_corner  fast_1p32V_m40C
   }
   default {
-    error "flat_report: FLAT_CORNER must be slow or fast, not $corner"
+    error "flat_report: FLAT_CORNER must be slow, typ or fast, not $corner"
   }
 }
 # The standard cells' Liberty is the kit's own copy by default. The flow and

@@ -320,8 +320,8 @@ the partition 877.44 x 782.46 um (specification, section 8.2).
   R4, which gave 19 of 20 against R3's 20 of 20 (bar 14;
   `runs/r4_rebuild.rst`).
 - `make flat-report` ran on R3's databases after R3, with both Liberty
-  revisions (`runs/r3_flat_timing.rst`); the typical corner was not timed
-  flat.
+  revisions and, since the commit after bd7e69a, at the typical corner too
+  (`runs/r3_flat_timing.rst`).
 - The route stage's hash of release 1.0's top held the checkout's path, so a
   moved checkout reran detailed routing; release 1.1 fixed that rule in
   `flow/ulta_top/top.mk`, which changes no output (R2 rebuilt R1's
@@ -395,7 +395,7 @@ partition's flow through placement with `signoff --early` on it, and
 | `make eco-bench`, `eco-coverage`, `eco-mutants` | the same for the top of release 1.1 |
 | `make eco-revision-faults` | four REVISION faults in copies of release 1.1's register file, on each of which the release 1.1 bench must fail |
 | `make handoff`, `handoff-check` | GDS, abstract LEF, Liberty per corner and mode, netlist, SPEF per corner and SDC per mode of release 1.2's top and release 1.1's partition, with the PHY's views, into `build/handoff/`; then every view read back and both levels' Liberty held to their flat port timing at slow, typical and fast in functional and shift mode |
-| `make flat-report` | flat timing of both levels, each corner and mode in a session of its own, with sign-off's parasitics; `FLAT_CELL_LIB_DIR` picks the standard-cell Liberty (default: the kit's revision 0.1.4); all four sessions run, and the target fails after them if one failed |
+| `make flat-report` | flat timing of both levels at slow, typical and fast, each corner and mode in a session of its own, with sign-off's parasitics; `FLAT_CELL_LIB_DIR` picks the standard-cell Liberty (default: the kit's revision 0.1.4); all six sessions run, and the target fails after them if one failed |
 
 To rebuild release 1.2 from committed files alone, from a clean checkout
 with an empty `build/` (times of run R3):
