@@ -37,7 +37,7 @@ pass and fail lines, byte for byte, and ended with::
 
     flat-report: failed in func_slow
 
-The recipe of the commit after bd7e69a adds the typical corner (six
+The recipe of commit 51a6f33 adds the typical corner (six
 sessions). Run in the same way from a checkout of it on R3's build, once
 with each revision (``build/checks_report_013_3c`` and
 ``build/checks_report_014_3c``, 15:46 to 15:53 UTC), it passed every

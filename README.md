@@ -320,7 +320,7 @@ the partition 877.44 x 782.46 um (specification, section 8.2).
   R4, which gave 19 of 20 against R3's 20 of 20 (bar 14;
   `runs/r4_rebuild.rst`).
 - `make flat-report` ran on R3's databases after R3, with both Liberty
-  revisions and, since the commit after bd7e69a, at the typical corner too
+  revisions and, since commit 51a6f33, at the typical corner too
   (`runs/r3_flat_timing.rst`).
 - The route stage's hash of release 1.0's top held the checkout's path, so a
   moved checkout reran detailed routing; release 1.1 fixed that rule in
