@@ -37,8 +37,9 @@ and the project checks; then `make handoff`, whose check passes, and
 `signoff run --release` at each level. Of the commits after 8c97e2f,
 bd7e69a changes two Makefile recipes (the partition's views follow their
 scripts' content, not their dates, and `make flat-report` runs all its
-sessions before it fails), and the others change only documents and run
-records. Run R4 (`runs/r4_rebuild.rst`) rebuilt everything from bd7e69a
+sessions before it fails), 51a6f33 adds the typical corner to `make
+flat-report`, which `make signoff` does not run, and the others change
+only documents and run records. Run R4 (`runs/r4_rebuild.rst`) rebuilt everything from bd7e69a
 in a clean checkout with an empty build folder: every database and view
 came out byte for byte as in R3, with the same verdicts and figures, and a
 new checkout of the same sources on a finished build now starts no flow
