@@ -311,7 +311,10 @@ that indication from 1 to 0 sets ``LOCK_LOST``, whatever its cause.
 ``STATUS`` or a core reset clears it. It rises one cycle after the first
 cycle in which ``LOCK`` reads 0, so a read performed in that cycle returns
 ``LOCK_LOST`` as it was and a read one cycle later returns it set. A rise of
-``LOCK``, the first lock after a reset included, does not set it. Software
+``LOCK``, the first lock after a reset included, does not set it, and nor
+does a fall inside a core reset, whether the reset passes the synchronizers
+or, in scan mode, reaches the registers directly between two clock edges
+(design specification, section 2.2). Software
 that polls ``LOCK`` alone can miss a loss of lock that recovers between two
 reads. Release 1.1 and earlier read bit 1 as 0.
 

@@ -233,7 +233,7 @@ copy (revision 0.1.4), which is slower.
 | Latency beyond the programmed delay | <= 23 cycles, fixed | 22 cycles (9 in + 13 out), spread 0 | R2 bench |
 | Loop update overhead | <= 2,000 cycles | 26,624 - 25,344 = 1,280 cycles (one lane) | R2 bench |
 | REVISION register | 0x00000102, read-only | read after reset, during a loop update and after a write in the bench; `equiv` and `rtl` prove the patched layout | R3 |
-| STATUS.LOCK_LOST | set by a fall of lock, cleared by a write or core reset, set wins | bench run `lock_lost` at the exact cycles; nine faults each fail the bench (`make rel12-faults`) | R3 |
+| STATUS.LOCK_LOST | set by a fall of lock, cleared by a write or core reset, set wins | bench run `lock_lost` at the exact cycles and after a reset in scan mode; ten faults each fail the bench (`make rel12-faults`) | R3 |
 | Metal-only change | no cell changed, nothing above Metal3 | `frozen` holds base layers, placement, clock tree and Via3 to TopMetal2; 124 nets rerouted | R3 |
 | Spare cells, nearest group | about 150 um | 108.7 um in the partition; 130.9 um at the top outside the channels between partitions (850.8 um in them, where no group may stand), unchanged after release 1.2 used 50 | R2, R3, spare reach (`eco/spare_reach.tcl`) |
 | Spare cells, a fix of 50 gates and 10 flip-flops | in metal alone, anywhere | within 288.3 um in the partition and 824.2 um at the top of any row point near logic | R2, spare reach |
@@ -383,7 +383,7 @@ partition's flow through placement with `signoff --early` on it, and
 | `make eco-sources` | release 1.1's RTL, reference model and top testbench: the patches of `eco/release_1_1/` applied to a copy in `build/release_1_1/` |
 | `make eco-site-gds`, `eco-site-views` | release 1.1's partition: spare groups on release 1.0's routed partition, GDS, Liberty per corner from sign-off's extraction, abstract LEF with pin antenna figures |
 | `make eco-top-synth`, `eco-top-gds` | release 1.1's top: synthesis of its RTL (for equivalence), then the REVISION patch and spare groups on release 1.0's routed top, and GDS |
-| `make rel12-sources`, `rel12-bench`, `rel12-coverage`, `rel12-mutants`, `rel12-xcheck`, `rel12-faults` | release 1.2's patched sources, its bench, coverage, mutants, four-state check and nine LOCK_LOST faults, each of which the bench must fail |
+| `make rel12-sources`, `rel12-bench`, `rel12-coverage`, `rel12-mutants`, `rel12-xcheck`, `rel12-faults` | release 1.2's patched sources, its bench, coverage, mutants, four-state check and ten LOCK_LOST faults, each of which the bench must fail |
 | `make rel12-top-synth`, `rel12-top-gds`, `rel12-new-cells` | release 1.2's RTL synthesized for equivalence, the metal ECO on release 1.1's top and GDS, and the database comparison of cells |
 | `make signoff` | releases 1.0 and 1.1 from the sources, release 1.2's metal ECO, `signoff --record` on release 1.1's partition and release 1.2's top, and the project checks on release 1.2 |
 | `make signoff-1.1` | release 1.1 alone, signed off with its own configurations |
