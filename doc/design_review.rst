@@ -162,4 +162,4 @@ listed in the same form as the findings above.
      - Software that polls STATUS.LOCK misses a loss of lock that recovers between two polls
      - medium
      - STATUS bit 1 LOCK_LOST is set by every fall of the site's lock and cleared by any write to that STATUS or by a core reset; a fall wins over a write in the same cycle (interface specification 4.2 and 5.4); REVISION reads 0x00000102, with the ties of bits 0 and 1 moved in metal (interface specification 5.5)
-     - run R3 (release 1.2 sign-off, frozen, equiv, rtl); release 1.2 top bench (make rel12-bench): run lock_lost sweeps reads and writes of each site's STATUS across the fall and requires the exact cycles of 4.2 and 5.4, clears with no byte strobe, each single strobe and all four, clears each site alone, clears by a core reset, and stays clear after a reset pulse in scan mode that spans no rising clock edge, at sites with the bit set and clear before it, and every run checks LOCK_LOST against the model; release 1.2 mutants (make rel12-mutants) and ten faults on which the bench must fail (make rel12-faults)
+     - runs R3 and R5 (release 1.2 sign-off, frozen, equiv, rtl; R5 with the scan-mode reset step); release 1.2 top bench (make rel12-bench): run lock_lost sweeps reads and writes of each site's STATUS across the fall and requires the exact cycles of 4.2 and 5.4, clears with no byte strobe, each single strobe and all four, clears each site alone, clears by a core reset, and stays clear after a reset pulse in scan mode that spans no rising clock edge, at sites with the bit set and clear before it, and every run checks LOCK_LOST against the model; release 1.2 mutants (make rel12-mutants) and ten faults on which the bench must fail (make rel12-faults)

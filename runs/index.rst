@@ -32,6 +32,8 @@ R3      ulta_site   PASS (8)         +0.307     0         +0.057      0         
 R3      ulta_top    OPEN (8)         +0.022     0         +0.087      - (7)      0           3,688,020     r3_release.rst
 R4      ulta_site   PASS (9)         +0.307     0         +0.057      0          0           238,276       r4_rebuild.rst
 R4      ulta_top    OPEN (9)         +0.022     0         +0.087      - (7)      0           3,688,020     r4_rebuild.rst
+R5      ulta_site   PASS (10)        +0.307     0         +0.057      0          0           238,276       r5_release.rst
+R5      ulta_top    OPEN (10)        +0.022     0         +0.087      - (7)      0           3,688,020     r5_release.rst
 ======  ==========  ===============  =========  ========  ==========  =========  ==========  ============  ===============================
 
 (1) Before the clock tree and before hold repair, with ideal clocks.
@@ -76,3 +78,10 @@ partition passes and the top fails on those three.
 changes only two Makefile recipes; every database and view equals R3's and
 every recorded figure too. The partition's control mutants were 19 of 20
 (R3: 20 of 20), one proof having ended at its time limit.
+
+(10) R5 is the run of release 1.2 at commit 3413765, whose bench adds a
+core reset pulsed in scan mode between two clock edges. It was rebuilt from
+an empty build folder, and every database and view equals R3's. The top's
+mutants rise to 26 of 30, against R3's 25 of 30, so the top is open on two
+``tool:`` rows alone: parasitics and the ``cells_added`` goal. With the
+release bars, the partition passes and the top fails on those two rows.

@@ -22,54 +22,62 @@ its ECO's new cells marked, is `runs/r2_ulta_top.png`.*
 
 ## Release 1.2
 
-**Release 1.2 is commit 8c97e2f**, built and signed off by run R3
-(`runs/r3_release.rst`). Each site's `STATUS` register gains the sticky bit
-`LOCK_LOST` (interface specification, sections 4.2 and 5.4), set by every
-fall of the site's lock and cleared by a write to that `STATUS` or a core
-reset, and `REVISION` reads 0x00000102 (section 5.5). The change is a
-metal-only ECO on release 1.1's routed top: 50 spare cells, eight of them
-flip-flops, take the new logic and two REVISION ties are reconnected. No cell
-is added, removed, resized or moved, and no mask above Metal3 changes. The
-partition is release 1.1's, unchanged. R3 was one `make signoff` in a clean
-checkout with an empty build folder (92 min, exit 0), which rebuilt releases
-1.0 and 1.1 byte for byte as in R2 and then ran the release 1.2 ECO, sign-off
-and the project checks; then `make handoff`, whose check passes, and
-`signoff run --release` at each level. Of the commits after 8c97e2f,
-bd7e69a changes two Makefile recipes (the partition's views follow their
-scripts' content, not their dates, and `make flat-report` runs all its
-sessions before it fails), 51a6f33 adds the typical corner to `make
-flat-report`, which `make signoff` does not run, and the others change
-only documents and run records. Run R4 (`runs/r4_rebuild.rst`) rebuilt everything from bd7e69a
-in a clean checkout with an empty build folder: every database and view
-came out byte for byte as in R3, with the same verdicts and figures, and a
-new checkout of the same sources on a finished build now starts no flow
-session. Every figure in this README comes from R3 unless it names another
-run.
+**Release 1.2 is commit 3413765**, built and signed off by run R5
+(`runs/r5_release.rst`). Each site's `STATUS` register gains the sticky bit
+`LOCK_LOST` (interface specification, sections 4.2 and 5.4). A fall of the
+site's lock sets it; a write to that `STATUS` or a core reset clears it.
+`REVISION` reads 0x00000102 (section 5.5). The change is a metal-only ECO on
+release 1.1's routed top:
+
+- 50 spare cells take the new logic, eight of them flip-flops;
+- two REVISION ties are reconnected;
+- no cell is added, removed, resized or moved;
+- no mask above Metal3 changes;
+- the partition is release 1.1's, unchanged.
+
+R5 was one `make signoff` in a clean checkout with an empty build folder
+(114 min, exit 0, with CI running alongside). It rebuilt releases 1.0 and
+1.1, then ran the release 1.2 ECO, sign-off and the project checks. Then
+came `make handoff`, whose check passes, and `signoff run --release` at
+each level.
+
+Every database, view and routed layout came out byte for byte as in run R3
+(`runs/r3_release.rst`), which built commit 8c97e2f. The GDS differs only
+in its dates. The layout figures and the picture are therefore R3's, and
+R5 gives the same values. Commit 3413765 adds, after R3:
+
+- a test in the release 1.2 bench: a core reset pulsed in scan mode
+  between two clock edges must leave `LOCK_LOST` clear;
+- the sentence of interface specification 5.4 that the test rests on;
+- a tenth `LOCK_LOST` fault.
+
+Run R3's top missed the mutant bar at 25 of 30, on survivor 25 (`sts_lock`
+without reset). The new test catches that mutant: without its reset,
+`sts_lock` keeps the lock through such a pulse, and `LOCK_LOST` is set by a
+fall that happened inside the reset. Run R4 (`runs/r4_rebuild.rst`) had
+rebuilt R3's successor bd7e69a byte for byte as well. The commits after
+3413765 change only documents, run records and the reasons in
+`signoff/pending`. Every figure in this README comes from R3, and equals
+R5's, unless it names another run.
 
 | Level | `signoff run` | `signoff run --release` |
 |---|---|---|
 | `ulta_site` (partition, release 1.1) | **SIGNOFF PASS**, 30 checks passed | **SIGNOFF PASS**, 31 passed |
-| `ulta_top` (top, release 1.2) | SIGNOFF OPEN, 29 passed, open: mutants, parasitics, goals | SIGNOFF FAIL, 30 passed, failed: mutants, parasitics, goals |
+| `ulta_top` (top, release 1.2) | SIGNOFF OPEN, 30 passed, open: parasitics, goals | SIGNOFF FAIL, 31 passed, failed: parasitics, goals |
 
-**The partition is signed off and the top is not.** The top is open on
-three rows of `signoff/pending`:
+**The partition is signed off and the top is not.** The top is open on two
+rows of `signoff/pending`, both `tool:` rows:
 
-- parasitics, the `tool:` row of releases 1.0 and 1.1 (the serial lane nets
-  carry no wire), tried again in R3 with the same result;
-- mutants, a miss of release 1.2: 25 of 30 caught against a bar of 26
-  (control 19 of 20). Survivor 25, `sts_lock` without reset, was proved
-  harmless in release 1.1, but `LOCK_LOST` now samples `sts_lock`, and
-  sign-off's proof over the whole design, partitions included, ended at
-  its time limit with no verdict. The partitions clear their lock output at
-  once in a core reset, so no input within the specification shows the
-  difference, and no better test was found. (An earlier version of this
-  text said that the proof cuts out the partitions; the proof's list of
-  boxed cells, the SRAMs, the PHY and the clock gate cell, shows it does
-  not.);
-- goals, a `tool:` row on `cells_added`: the figure counts the two REVISION
-  ties that release 1.1 placed with open outputs as added, because it
-  compares netlists, which leave such cells out. `make rel12-new-cells`
-  stands in and finds no new cell; `frozen` finds no placement change.
+- parasitics, the row of releases 1.0 and 1.1: the serial lane nets carry
+  no wire. R5 tried it again, with the same result.
+- goals, on `cells_added`: the figure counts as added the two REVISION ties
+  that release 1.1 placed with open outputs. Sign-off's netlist of release
+  1.1 holds them as instances with no connection, and the figure does not
+  count those. `make rel12-new-cells` stands in and finds no new cell;
+  `frozen` finds no placement change.
+
+Mutants pass at 26 of 30 and control 19 of 20. The survivors are 3, 7,
+24 and 27, as in release 1.1.
 
 `frozen` passes against release 1.1's database with base layers, placement,
 clock tree, pins, outline and the masks Via3 to TopMetal2 held; `equiv` and
@@ -214,8 +222,9 @@ every run.
 
 ## Targets and results
 
-Figures of run R3 (release 1.2, commit 8c97e2f; the partition is release
-1.1's) unless another run is named; R2 figures are release 1.1's and R1
+Figures of run R3 (release 1.2's layout, commit 8c97e2f; the partition is
+release 1.1's), which run R5 (commit 3413765) rebuilt byte for byte with the
+same figures, unless another run is named; R2 figures are release 1.1's and R1
 figures release 1.0's, which the later ECOs did not change. Flat
 figures are given with the flow platform's standard-cell Liberty (revision
 0.1.3), which the flow and sign-off read, and in brackets with the kit's own
@@ -233,7 +242,7 @@ copy (revision 0.1.4), which is slower.
 | Latency beyond the programmed delay | <= 23 cycles, fixed | 22 cycles (9 in + 13 out), spread 0 | R2 bench |
 | Loop update overhead | <= 2,000 cycles | 26,624 - 25,344 = 1,280 cycles (one lane) | R2 bench |
 | REVISION register | 0x00000102, read-only | read after reset, during a loop update and after a write in the bench; `equiv` and `rtl` prove the patched layout | R3 |
-| STATUS.LOCK_LOST | set by a fall of lock, cleared by a write or core reset, set wins | bench run `lock_lost` at the exact cycles and after a reset in scan mode; ten faults each fail the bench (`make rel12-faults`) | R3 |
+| STATUS.LOCK_LOST | set by a fall of lock, cleared by a write or core reset, set wins | bench run `lock_lost` at the exact cycles and after a reset in scan mode; ten faults each fail the bench (`make rel12-faults`) | R5 |
 | Metal-only change | no cell changed, nothing above Metal3 | `frozen` holds base layers, placement, clock tree and Via3 to TopMetal2; 124 nets rerouted | R3 |
 | Spare cells, nearest group | about 150 um | 108.7 um in the partition; 130.9 um at the top outside the channels between partitions (850.8 um in them, where no group may stand), unchanged after release 1.2 used 50 | R2, R3, spare reach (`eco/spare_reach.tcl`) |
 | Spare cells, a fix of 50 gates and 10 flip-flops | in metal alone, anywhere | within 288.3 um in the partition and 824.2 um at the top of any row point near logic | R2, spare reach |
@@ -248,7 +257,7 @@ copy (revision 0.1.4), which is slower.
 | DRC and LVS | clean | clean at both levels | R3 |
 | Antenna ratio, strict reading of the kit's deck | <= 200, up to 220 may stand | 201.3 worst (two gates in the north corridor, as in release 1.0) | R3, strict antenna check |
 | Scan chains | <= 1,000 flip-flops | 13 chains: 8 x 787, 752, 760, 752, 753, 92; all shift through; release 1.2's eight flip-flops on chain 9, other spare flip-flops off the chains | R3, scan shift |
-| Mutants caught, top | 26 of 30, 14 of 20 | **25 of 30** (miss, pending row), 19 of 20; release 1.1: 26 of 30 | R3, R2 |
+| Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 (R3, before the scan-mode reset test: 25 of 30) | R5 |
 | Liberty views against flat port timing | within 0.05 ns | partition within 0.001 ns, top within 0.003 ns, at slow, typical and fast, functional and shift mode | R3, hand-off check |
 | Cells, partition (estimate 16,000) | estimate | 12,300 synthesized, 14,914 placed with 622 spare cells | R2 |
 | Cells, top's own (estimate 14,000) | estimate | 17,796 synthesized with one MAC lane (release 1.1 RTL), 24,722 placed with tree, repair, patch and 1,390 spare cells | R2 |
@@ -262,11 +271,11 @@ the partition 877.44 x 782.46 um (specification, section 8.2).
 - Top parasitics: the eight serial lane nets carry no wire, since each port
   lies on its PHY pin at the die edge, and sign-off's parasitics check
   counts them as unannotated. This stands as a limit of the command (a
-  `tool:` row), tried again with signoff 1.6d in R1, R2 and R3 and once
+  `tool:` row), tried again with signoff 1.6d in R1, R2, R3 and R5 and once
   more on R3's databases after R3, with the same result; `make
   phy-keepout` checks instead that each port overlaps its PHY pin. It was
   the only reason release 1.1's top was not signed off; release 1.2's top
-  is open on two more rows (section Release 1.2).
+  is open on one more `tool:` row, `cells_added` (section Release 1.2).
 - Spare cells: the channels between partitions hold about 1,070 top-level
   cells but, as the specification requires, no spare group, so a point there
   lies up to 850.8 um from a group. A fix of 10 flip-flops at the west end
@@ -282,7 +291,9 @@ the partition 877.44 x 782.46 um (specification, section 8.2).
 - The top's mutant survivors are the same five as in release 1.0 (numbered
   3, 7, 24, 27 and control 98 in R2; the draw moved R1's survivor 2 to
   number 3) and change no output that the specification fixes; run record
-  T5 gives each verdict.
+  T5 gives each verdict. Release 1.2's draw holds the same four and control
+  98, and its mutant 25 (`sts_lock` without reset) fell to the scan-mode
+  reset test of run `lock_lost` (R5).
   None of the drawn mutants fell in the REVISION logic, so `make
   eco-revision-faults` (run in CI) makes four faults there (value bits,
   field position, decode), and the release 1.1 bench fails on each.
@@ -303,9 +314,9 @@ the partition 877.44 x 782.46 um (specification, section 8.2).
   outputs at the slow corner, because it was written from the flow's
   extraction; release 1.1's views are written from sign-off's extraction
   and agree with flat timing. Release 1.0's hand-off stays as it was built.
-- Release 1.2's top misses the mutant bar (25 of 30, bar 26) on survivor
-  25, and sign-off's `cells_added` figure reads 2 for two cells that release
-  1.1 already placed; both stand in `signoff/pending` (section Release 1.2).
+- Sign-off's `cells_added` figure reads 2 for release 1.2's top. It counts
+  two cells that release 1.1 had already placed. The item stands as a
+  `tool:` row in `signoff/pending` (section Release 1.2).
 - Release 1.2's new read path of `STATUS` bit 1 leaves the top +0.022 ns of
   setup at the slow corner, against +0.298 ns in release 1.1, since its
   Metal2 and Metal3 wire runs about 370 um to the read data register.
