@@ -6,8 +6,14 @@
 Pajuil-ULTA integration notes
 ================================
 
-These notes are for the team that places ``ulta_top`` in a chip. They
-describe release 1.1, built by run R2 from commit c4e9306 by ECO on the
+These notes are for the team that places ``ulta_top`` in a chip. The
+hand-off gathers release 1.2 by default. Run R5 built it from commit
+3413765, by a metal-only ECO on release 1.1's routed top, and its partition
+is release 1.1's, unchanged. Release 1.2 adds the sticky ``LOCK_LOST`` bit
+to each site's ``STATUS`` and reads 0x00000102 in ``REVISION`` (interface
+specification, sections 5.4 and 5.5). Its layout is R3's byte for byte, so
+its hand-off figures below are R3's and R5's alike. Most sections describe
+release 1.1, built by run R2 from commit c4e9306 by ECO on the
 routed databases of release 1.0 (commit ba20a48, run R1). Release 1.1 adds
 the read-only ``REVISION`` register at 0x00C (interface specification,
 section 5.5) and spare cell groups at both levels (design specification,
@@ -25,29 +31,31 @@ specification and the function in the design specification.
 
 ``make handoff`` builds the views of both levels from their final databases
 with the installed tools and gathers them in ``build/handoff/``, one folder
-a block. It first builds the layouts of release 1.1 (``make eco-site-gds
-eco-site-views eco-top-gds``) and the PHY views, then runs ``make
+a block. It first builds the layouts (by default ``make eco-site-gds
+eco-site-views rel12-top-gds``, release 1.1's partition and release 1.2's
+top) and the PHY views, then runs ``make
 handoff-views`` and ``make handoff-check``, which start no layout stage of
 their own.
 
 1.1 Release inputs
 ------------------
 
-Release 1.1 is the default. Release 1.0 is gathered by setting the make
-variables in the following table to its inputs, which leaves its databases
-and views unchanged. The partition's results lie under
+Release 1.2 is the default. Release 1.1 or 1.0 is gathered by setting
+the make variables in the following table to its inputs, which leaves its
+databases and views unchanged. The partition's results lie under
 ``build/ulta_site/results/ihp-sg13g2/ulta_site/`` and the top's under
 ``build/ulta_top/results/ihp-sg13g2/ulta_top/``.
 
-====================  ===========================  ==========================  ==========================
-Variable              Input                        Release 1.0                 Release 1.1
-====================  ===========================  ==========================  ==========================
-HANDOFF_SITE_RESULTS  partition database and GDS   folder ``base``             folder ``release_1_1``
-HANDOFF_SITE_VIEWS    partition LEF and Liberty    see below                   build/ulta_site/views_1_1
-HANDOFF_TOP_VARIANT   top database and GDS         folder ``eco2``             folder ``release_1_1``
-HANDOFF_SITE_CONFIG   partition extraction         signoff/ulta_site.toml      signoff/ulta_site_eco.toml
-HANDOFF_TOP_CONFIG    top extraction               signoff/ulta_top.toml       signoff/ulta_top_eco.toml
-====================  ===========================  ==========================  ==========================
+====================  ===========================  ========================  ==========================  ==========================
+Variable              Input                        Release 1.0               Release 1.1                 Release 1.2 (default)
+====================  ===========================  ========================  ==========================  ==========================
+HANDOFF_SITE_RESULTS  partition database and GDS   folder ``base``           folder ``release_1_1``      folder ``release_1_1``
+HANDOFF_SITE_VIEWS    partition LEF and Liberty    see below                 build/ulta_site/views_1_1   build/ulta_site/views_1_1
+HANDOFF_TOP_VARIANT   top database and GDS         folder ``eco2``           folder ``release_1_1``      folder ``release_1_2``
+HANDOFF_SITE_CONFIG   partition extraction         signoff/ulta_site.toml    signoff/ulta_site_eco.toml  signoff/ulta_site_eco.toml
+HANDOFF_TOP_CONFIG    top extraction               signoff/ulta_top.toml     signoff/ulta_top_eco.toml   signoff/ulta_top_1_2.toml
+HANDOFF_TOP_BUILD     make target of the top       ``top-eco-gds``           ``eco-top-gds``             ``rel12-top-gds``
+====================  ===========================  ========================  ==========================  ==========================
 
 Release 1.0's partition LEF in ``build/ulta_site/views/`` has no antenna
 figures and fails the hand-off check. For release 1.0, HANDOFF_SITE_VIEWS
