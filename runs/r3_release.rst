@@ -85,8 +85,11 @@ electrical, slack and levels pass. The three open checks stand in
   are release 1.1's. No better test was found; the bar is missed.
 - goals, ``cells_added`` (``ulta_top-release_1_2``, a ``tool:`` row): the
   figure is 2, the ties ``rev_alt_0`` and ``rev_alt_1``, which release 1.1
-  placed with open outputs, so that release 1.1's netlist, which the figure
-  compares, leaves them out. The frozen check's placement and base_layers
+  placed with open outputs. (An earlier version of this record said that
+  release 1.1's netlist leaves them out; sign-off's own start netlist and
+  instance list of release 1.1, read in run R5, hold both by name at the
+  same places, as instances with no connection, so the cause lies in how
+  the figure counts them.) The frozen check's placement and base_layers
   items find no change, and ``make rel12-new-cells`` (own check, with a
   damaged case that fails) finds no cell of release 1.2 missing from
   release 1.1.

@@ -71,9 +71,9 @@ rows of `signoff/pending`, both `tool:` rows:
 - parasitics, the row of releases 1.0 and 1.1: the serial lane nets carry
   no wire. R5 tried it again, with the same result.
 - goals, on `cells_added`: the figure counts as added the two REVISION ties
-  that release 1.1 placed with open outputs. Sign-off's netlist of release
-  1.1 holds them as instances with no connection, and the figure does not
-  count those. `make rel12-new-cells` stands in and finds no new cell;
+  that release 1.1 placed with open outputs. Sign-off's own dump of
+  release 1.1 lists both by name at the same places, as instances with no
+  connection, yet the figure counts them as added. `make rel12-new-cells` stands in and finds no new cell;
   `frozen` finds no placement change.
 
 Mutants pass at 26 of 30 and control 19 of 20. The survivors are 3, 7,
