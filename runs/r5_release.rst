@@ -96,7 +96,8 @@ Step                                       Time (UTC, 23 Dec)  Result
 
 CI (``.ci/run`` in its own clean clone, with an empty HOME) ran alongside
 ``make signoff`` from 18:14 to 18:39 and passed in 25.2 minutes. This
-explains why ``make signoff`` took 114 minutes against R4's 92.
+explains why ``make signoff`` took 114 minutes against R4's 92. CI passed again at commit 259a332, which
+changes only documents, in 28.2 minutes (20:43 to 21:12).
 
 Every database and view came out byte for byte as in R3 (SHA-256
 prefixes):
