@@ -402,6 +402,7 @@ include eco/sources.mk
 include eco/eco.mk
 include eco/release_1_2.mk
 include flow/handoff.mk
+include scripts/measure.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off of both levels
