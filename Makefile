@@ -112,9 +112,16 @@ top-mutants:
 
 .PHONY: ci ci-early
 
-ci: check-phy-views xcheck unit unit-case bench coverage site-mutants top-mutants site-place ci-early top-early \
-    eco-xcheck eco-bench eco-coverage eco-revision-faults \
-    rel12-xcheck rel12-bench rel12-coverage rel12-mutants rel12-faults
+ci: check-phy-views xcheck unit unit-case \
+    rel20-xcheck rel20-bench rel20-coverage rel20-mutants rel20-faults rel20-early
+
+# Function checks and early placement of releases 1.0, 1.1 and 1.2, whose
+# sources no longer change, run with each release's sign-off instead of on
+# every landing
+.PHONY: function-1x
+function-1x: bench coverage site-mutants top-mutants site-place ci-early top-early \
+             eco-xcheck eco-bench eco-coverage eco-revision-faults \
+             rel12-xcheck rel12-bench rel12-coverage rel12-mutants rel12-faults
 
 .PHONY: coverage site-coverage top-coverage
 coverage: site-coverage top-coverage
@@ -401,6 +408,9 @@ top-early:
 include eco/sources.mk
 include eco/eco.mk
 include eco/release_1_2.mk
+include eco/release_2_0_function.mk
+include flow/release_2_0/release_2_0.mk
+include scripts/clock_spread.mk
 include flow/handoff.mk
 include scripts/measure.mk
 
@@ -408,16 +418,31 @@ include scripts/measure.mk
 # Sign-off of both levels
 # ----------------------------------------------------------------------------
 
-# Release 1.2: release 1.0's databases from the sources, the repair stage
-# included, release 1.1's ECO at each level, release 1.2's metal ECO at the
-# top, the sign-off command at each level and the project's own checks.
-# Each part runs whatever the one before gave; the target fails if any part
-# failed. Each level's figures go to runs/signoff.csv.
+# Release 2.0: both levels from the sources, the top's repair round, the
+# sign-off command at each level, the project's own checks, the spare cells
+# and the flat clock spread. The function checks of releases 1.0 to 1.2,
+# whose sources no longer change, run here too. Each part runs whatever the
+# one before gave; the target fails if any part failed. Each level's figures
+# go to runs/signoff.csv under its own name.
 SIGNOFF_OUT := build/signoff
 
-.PHONY: signoff signoff-1.1 signoff-1.0
-signoff: phy-views site-gds site-views top-eco-gds eco-site-gds eco-site-views eco-top-gds \
-         rel12-top-synth rel12-top-gds
+.PHONY: signoff signoff-1.2 signoff-1.1 signoff-1.0
+signoff: phy-views rel20-site-gds rel20-site-views rel20-top-synth rel20-top-eco-gds
+	status=0; \
+	$(SIGNOFF) run signoff/ulta_site_2_0.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/ulta_site_2_0 || status=1; \
+	$(SIGNOFF) run signoff/ulta_top_2_0.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/ulta_top_2_0 || status=1; \
+	$(MAKE) --no-print-directory project-checks TOP_FINAL=$(REL20_TOP_FINAL) SITE_FINAL=$(REL20_SITE_RESULTS) \
+	  CHECKS_BUILD=build/checks_2_0 || status=1; \
+	$(MAKE) --no-print-directory clock-spread rel20-spare-reach || status=1; \
+	$(MAKE) --no-print-directory function-1x || status=1; \
+	exit $$status
+
+# Release 1.2: release 1.0's databases from the sources, the repair stage
+# included, release 1.1's ECO at each level, release 1.2's metal ECO at the
+# top, the sign-off command at each level and the project's own checks, as
+# runs R3 to R6 signed it off
+signoff-1.2: phy-views site-gds site-views top-eco-gds eco-site-gds eco-site-views eco-top-gds \
+             rel12-top-synth rel12-top-gds
 	status=0; \
 	$(SIGNOFF) run signoff/ulta_site_eco.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/ulta_site || status=1; \
 	$(SIGNOFF) run signoff/ulta_top_1_2.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/ulta_top_1_2 || status=1; \

@@ -163,3 +163,65 @@ listed in the same form as the findings above.
      - medium
      - STATUS bit 1 LOCK_LOST is set by every fall of the site's lock and cleared by any write to that STATUS or by a core reset; a fall wins over a write in the same cycle (interface specification 4.2 and 5.4); REVISION reads 0x00000102, with the ties of bits 0 and 1 moved in metal (interface specification 5.5)
      - runs R3 and R5 (release 1.2 sign-off, frozen, equiv, rtl; R5 with the scan-mode reset step); release 1.2 top bench (make rel12-bench): run lock_lost sweeps reads and writes of each site's STATUS across the fall and requires the exact cycles of 4.2 and 5.4, clears with no byte strobe, each single strobe and all four, clears each site alone, clears by a core reset, and stays clear after a reset pulse in scan mode that spans no rising clock edge, at sites with the bit set and clear before it, and every run checks LOCK_LOST against the model; release 1.2 mutants (make rel12-mutants) and ten faults on which the bench must fail (make rel12-faults)
+
+5. Release 2.0
+==============
+
+Release 2.0 rebuilds release 1.2's function at both levels for power and
+area. Its plan was reviewed before the build, and its changes are listed in
+the same form as the findings above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - P1
+     - A release 2.0 change leaves a new survivor at the top, whose bar (26 of 30) has no margin, and the locked benches cannot change
+     - high
+     - Release 2.0 may add tests by its own patch on the locked benches, which only adds lines; its mutants run in CI from the first landing
+     - make rel20-mutants in CI: top 26 of 30 and control 19 of 20, partition 29 of 30 and 19 of 20, with no bench patch needed
+   * - P2
+     - At 150 um pitch a line of groups along the north corridor puts the fourth group about 525 um from the corridor's west end
+     - medium
+     - The corridor's groups stand at 75 um pitch with four flip-flops each (specification, section 8.4)
+     - make rel20-spare-reach on both levels' layouts
+   * - P3
+     - Release 2.0 recorded under release 1.x's names moves their figures, so their record and levels checks fail
+     - high
+     - Release 2.0's configurations are ulta_site-release_2_0 and ulta_top-release_2_0, with their own rows in runs/signoff.csv and their own folders; the top's partition macro reads release 2.0's partition report
+     - each older release's make target (signoff-1.2, signoff-1.1, signoff-1.0)
+   * - P4
+     - A target missed after three attempts leaves a level open while the plan asked for SIGNOFF PASS
+     - medium
+     - Sign-off-measured targets are goals of release 2.0's configurations; a target listed under the three-attempt rule may stand open, and the README says which level is then not signed off
+     - signoff run --release at each level
+   * - P5
+     - A hand-off without SPEF would have met the plan against the statement of work's deliverables
+     - medium
+     - SPEF at each corner, the PHY views and the partition budgets join release 2.0's hand-off and its check
+     - make handoff and its read-back check at release 2.0
+   * - E4
+     - The kit has no flip-flop without a reset pin, and tie repair gives each one a tie-high of its own (1,418 at the top, 396 in each partition, run R6)
+     - medium
+     - After global placement the loads of each tie master are served by one tie per tile of 60 um and per fanout limit of 8 (flow/release_2_0/share_ties.tcl)
+     - sign-off's structure, electrical and equiv checks at both levels; cell census of make measure
+   * - E5
+     - The clock tree takes 44% of the top's own power and 36% of the partition's, every branch and leaf being sg13g2_buf_16 (run R6)
+     - high
+     - sg13g2_buf_8 branches and sg13g2_buf_4 leaves without dummy loads, and a balancing step after the tree at the top (flow/release_2_0/clock_balance.tcl)
+     - sign-off's power, clocks and slack checks at both levels; make clock-spread on both layouts flat
+   * - E6
+     - A new synthesis of release 1.2's RTL folds REVISION into the read multiplexer, so no tie is left for a metal change
+     - medium
+     - The register file instantiates each bit's tie and its spare of the other value (interface specification 5.5), and the flow keeps them out of tie repair and tie sharing
+     - release 2.0 bench and four REVISION faults (make rel20-faults); equiv and rtl at the top
+   * - E7
+     - Spare flip-flops hung on clock leaves after the tree left 15 of the top's groups without one and a 10 flip-flop fix 824.2 um away
+     - medium
+     - Spare groups are placed after global placement and before the tree, four flip-flops each on the clock port's net, so the tree serves them
+     - make rel20-spare-reach on both levels' layouts

@@ -323,7 +323,7 @@ reads. Release 1.1 and earlier read bit 1 as 0.
 
 ``REVISION`` holds the release of the design, with the major number in bits
 15:8 and the minor number in bits 7:0. Bits 31:16 read 0. Release 1.1 reads
-0x00000101 and release 1.2 reads 0x00000102. A write is answered with OKAY
+0x00000101, release 1.2 reads 0x00000102 and release 2.0 reads 0x00000200. A write is answered with OKAY
 and ignored, as for ``ID``. Release 1.0 has no ``REVISION`` register and
 answers a read or write of 0x00C with SLVERR (read data 0), which software
 can take as release 1.0.
@@ -350,3 +350,12 @@ To change bit *b*, the input of ``rev_or_<b>`` is disconnected from
 ``rev_tie_<b>`` and connected to ``rev_alt_<b>``. Release 1.2 changes bits 0
 and 1 in this way, so ``rev_or_0`` takes the tie-low cell ``rev_alt_0`` and
 ``rev_or_1`` the tie-high cell ``rev_alt_1``, and no cell is added.
+
+Release 2.0 is a new build, in which the register file instantiates the
+ties itself, so that synthesis keeps them and holds the value nowhere else.
+The tie of bit *b* is ``u_regfile.revision_bit[b].one.tie`` (a tie-high)
+or ``u_regfile.revision_bit[b].zero.tie`` (a tie-low), and the spare of
+the other value beside it is ``...alt`` in the same scope. Its load is a gate
+of the synthesized read multiplexer, not an ``sg13g2_a21o_1``. To change bit
+*b*, that load is moved from ``tie`` to ``alt``. The flow keeps both cells
+out of tie repair and out of tie sharing.

@@ -94,6 +94,21 @@ of release 1.1, whose spare cells take the new logic. The changes to the
 register file, the reference model and the top testbench are patches applied
 to a copy of release 1.1's patched sources.
 
+Release 2.0 is a new build of release 1.2's function at both levels, for
+power and area, and reads 0x00000200 in ``REVISION``. Its one RTL change is
+in the register file: the ``REVISION`` ties become cells of the RTL
+(interface specification, section 5.5), because a new synthesis of release
+1.2's RTL would fold the value into the read multiplexer, and a later
+release could then no longer change it in metal. Run R6 measured release
+1.2 before any change (its record, section 5). Its two causes of excess
+cells are answered in the flow, not in the RTL. The tie cells that hold the
+reset pins of flip-flops without reset are shared by up to eight nearby
+loads. The register file's copy of the loop results stays, since software
+reads the three sites' results of one update together, while the loop filter
+takes each site's new result as its peak arrives and computes the new delays
+from it. The changes are patches applied to a
+copy of release 1.2's patched sources.
+
 2. Clocks, resets and modes
 ===========================
 
@@ -669,21 +684,21 @@ column, and ``REVISION`` moves the ties of bits 0 and 1 (interface
 specification, section 5.5). No cell is added, removed, resized or moved,
 and no mask above Metal3 changes. The cells used are the following.
 
-=================  ===========================================================  ===================================
-Function           Spare cells                                                  Count
-=================  ===========================================================  ===================================
-last lock value    ``spare_g05_sdfrbpq_0``, ``_2``, ``spare_g10_sdfrbpq_0``,      4 flip-flops (sites 0 to 3)
-                   ``_2``
-``LOCK_LOST``      ``spare_g05_sdfrbpq_1``, ``_3``, ``spare_g10_sdfrbpq_1``,      4 flip-flops (sites 0 to 3)
-                   ``_3``
-address decode     ``g05``: 2 buf_8. ``g10``: 2 inv. ``g11``: 2 nor2, 2 and2,   18 gates
-                   nand2. ``g06``: 2 nor2, 2 and2. ``g15``: 2 nor2, and2.
-                   ``g00``: 2 nor2
-set and clear      ``g05``: 2 and2, 2 or2, mux2. ``g10``: 2 nand2, and2, or2.      16 gates
-                   ``g06``: 2 nand2, or2, 2 mux2. ``g00``: and2. ``g11``: mux2
-read of bit 1      ``g10``: 2 mux2, and2, or2, buf_8. ``g05``: mux2                6 gates
-reset, scan enable ``spare_g06_buf_0``, ``spare_g06_buf_1``                        2 gates
-=================  ===========================================================  ===================================
+===================  ===========================================================  ===================================
+Function             Spare cells                                                  Count
+===================  ===========================================================  ===================================
+last lock value      ``spare_g05_sdfrbpq_0``, ``_2``, ``spare_g10_sdfrbpq_0``,      4 flip-flops (sites 0 to 3)
+                     ``_2``
+``LOCK_LOST``        ``spare_g05_sdfrbpq_1``, ``_3``, ``spare_g10_sdfrbpq_1``,      4 flip-flops (sites 0 to 3)
+                     ``_3``
+address decode       ``g05``: 2 buf_8. ``g10``: 2 inv. ``g11``: 2 nor2, 2 and2,   18 gates
+                     nand2. ``g06``: 2 nor2, 2 and2. ``g15``: 2 nor2, and2.
+                     ``g00``: 2 nor2
+set and clear        ``g05``: 2 and2, 2 or2, mux2. ``g10``: 2 nand2, and2, or2.      16 gates
+                     ``g06``: 2 nand2, or2, 2 mux2. ``g00``: and2. ``g11``: mux2
+read of bit 1        ``g10``: 2 mux2, and2, or2, buf_8. ``g05``: mux2                6 gates
+reset, scan enable   ``spare_g06_buf_0``, ``spare_g06_buf_1``                       2 gates
+===================  ===========================================================  ===================================
 
 The eight flip-flops sit on the leaves ``clknet_leaf_380_clk_core``
 (group g05) and ``clknet_leaf_374_clk_core`` (group g10), which ``clk_core``
@@ -698,6 +713,27 @@ flip-flops (21,860 um2, run R3). Groups g05 and g10 have no flip-flop left, and 
 them most kinds of gate are used up. Measured again on release 1.2's layout,
 the reach figures of the table above are unchanged, since they count gates
 and flip-flops over all groups and the nearest groups elsewhere keep theirs.
+
+Release 2.0 places its groups after global placement and before the clock
+tree, at the same grid, with four flip-flops in every group on the clock
+port's net, so that the tree builder serves them as any register. Along the
+north corridor the groups stand at 75 um pitch in place of the grid's line,
+because at 150 um a fix at the corridor's west end would find its fourth
+group about 525 um away. The groups' cells are marked do-not-touch, the
+flip-flops aside, whose clock pins the tree builder moves. The following
+table gives the spares of release 2.0's working layouts (runs P4 and Q5).
+
+=========  ======  =====  ==========  ==========  ==============  ===============
+Level      Groups  Cells  Flip-flops  Area (um2)  Nearest group   50 gates and 10
+                                                  at most (um)    flip-flops (um)
+=========  ======  =====  ==========  ==========  ==============  ===============
+ulta_site  24      648    96          11,844      106.4           289.5
+ulta_top   72      1,944  288         35,533      133.5           534.4
+=========  ======  =====  ==========  ==========  ==============  ===============
+
+The top's fix reach misses 300 um in the strip between the PHY's halo and
+``u_site2``, where the cover rule's groups stand 151 um apart and a fix of
+50 gates needs a fourth group. That target is open for release 2.0.
 
 9. Derivations
 ==============

@@ -78,6 +78,7 @@ dict for {master count} $masters {
 }
 puts [format "spare_reach: %d groups, %d cells, %.1f um2; %d spares wired into logic left out" \
   [dict size $groups] $cells $area $used]
+puts [format "spare_reach: fewest flip-flops in a group %d" [tcl::mathfunc::min {*}$group_flops]]
 
 # Bins of 20 um that hold logic cells, fill, taps and spares aside
 set bin [ord::microns_to_dbu 20.0]

@@ -15,8 +15,8 @@ release 2.0's targets is compared with this record.
 
 R6 ran in a clean checkout (``/work/r6``) of commit c88751f, which differs
 from release 1.2's commit 3413765 only in documents, with an empty build
-folder and signoff 1.6d. ``make signoff`` started at 22:21 UTC on 23 Dec and
-ran with its default core counts. The measurement scripts were then run on
+folder and signoff 1.6d. ``make signoff`` ran with its default core counts
+from 22:21 to 00:17 UTC (23 to 24 Dec, 116 minutes) and exited 0. The measurement scripts were then run on
 R6's databases and sign-off folders::
 
     make signoff
@@ -154,5 +154,6 @@ update together, so both copies are part of the function. They are kept.
 ==========
 
 The flat report and the layout picture were not made of R6, whose
-databases are R5's and R3's byte for byte. The project checks of
-``make signoff`` ran on R6 (section 2).
+databases are R5's and R3's byte for byte. The project checks that
+``make signoff`` runs (flat timing, VDDA, PHY keep-out, scan shift and the
+strict antenna reading) passed on R6.

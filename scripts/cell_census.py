@@ -60,12 +60,14 @@ FILL_MASTER  = re.compile(r"sg13g2_(fill|decap)")
 
 # Instance names given by the tree builder (clkbuf_, clkload, delaybuf_ and
 # the partitions' clkbuf_u_site), the resizer at placement (place, fanout,
-# wire, max_cap, load_slew), the repair of the routed top (eco_drv_buffer_),
-# port buffering and the scan stitch (scan_in_buffer, scan_out_buffer).
+# wire, max_cap, load_slew), the repair of the routed top (eco_drv_buffer_,
+# from release 2.0 with the variant's name in front), the top's clock
+# balancing (clock_balance_), port buffering and the scan stitch
+# (scan_in_buffer, scan_out_buffer).
 # The other resizer prefixes are kept for runs that use them.
-CLOCK_NAMES  = re.compile(r"^(clkbuf_|clkload\d|delaybuf_|eco2?_clkbuf_)")
+CLOCK_NAMES  = re.compile(r"^(clkbuf_|clkload\d|delaybuf_|clock_balance_|(release_\d_\d_)?eco2?_clkbuf_)")
 PORT_NAMES   = re.compile(r"^(input\d+|output\d+|scan_\w*buffer\d*)$")
-REPAIR_NAMES = re.compile(r"^(rebuffer|split|fanout|wire|max_cap|max_length|load_slew|place|clone|eco2?_drv_buffer_)\d*")
+REPAIR_NAMES = re.compile(r"^(rebuffer|split|fanout|wire|max_cap|max_length|load_slew|place|clone|(release_\d_\d_)?eco2?_drv_buffer_)\d*")
 HOLD_NAMES   = re.compile(r"^hold\d+$")
 PATCH_NAMES  = re.compile(r"^rev_")
 SPARE_NAMES  = re.compile(r"^spare_")

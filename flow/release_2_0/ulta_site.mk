@@ -1,0 +1,19 @@
+# ============================================================================
+# ulta_site.mk: ORFS settings of the release 2.0 partition
+# ============================================================================
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../ulta_site/config.mk
+REL20_FLOW := $(ULTA_ROOT)/flow/release_2_0
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+REL20_SITE_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                      $(ULTA_ROOT)/designs/ulta_site_2_0.json)
+export VERILOG_FILES = $(addprefix $(ULTA_ROOT)/,$(REL20_SITE_FILES))
+export ULTA_ROOT
+
+# Settings of later stages, each hashed by the stage that reads it
+include $(REL20_FLOW)/site_place.mk
+include $(REL20_FLOW)/site_cts.mk

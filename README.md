@@ -20,6 +20,74 @@ rewired in metal: spare cells west of the central column and the REVISION
 ties and read data register in the west channel. Release 1.1's picture, with
 its ECO's new cells marked, is `runs/r2_ulta_top.png`.*
 
+## Release 2.0 (in progress)
+
+Release 2.0 is a new build of release 1.2's function at both levels, for
+power and area, and reads 0x00000200 in `REVISION`. It is not released:
+the figures below come from working runs P4 (partition) and Q5 (top) in
+`runs/q5_release_2_0.rst`, not from a clean `make signoff`, and neither
+`make handoff` nor `signoff run --release` has run on it. Release 1.2
+stays the shipped release and the hand-off default. Run R6
+(`runs/r6_measure.rst`) rebuilt release 1.2 byte for byte and measured its
+power and cells before any change.
+
+| Level | `signoff run` (working runs) |
+|---|---|
+| `ulta_site-release_2_0` | **SIGNOFF PASS**, 29 checks passed (P4) |
+| `ulta_top-release_2_0` | SIGNOFF OPEN, 30 passed, open: parasitics, the `tool:` row of every release (Q5) |
+
+The clock tree took 44% of the top's own power and 36% of the partition's,
+every one of its cells an `sg13g2_buf_16`. Release 2.0 builds it from
+`sg13g2_buf_8` branches and `sg13g2_buf_4` leaves without dummy loads,
+and a balancing step after the tree aligns the top's clock gates,
+partition pins and far leaves. Tie cells are shared by up to eight loads,
+spare groups are placed before the tree with four flip-flops each, and the
+register file instantiates the `REVISION` ties so that the value can still
+change in metal (interface specification, section 5.5). The flow is
+`flow/release_2_0/`, its make rules `flow/release_2_0/release_2_0.mk`.
+Pictures of the working layouts are `runs/q5_ulta_top.png` and
+`runs/p4_ulta_site.png`.
+
+| Target | Release 1.2 (R6) | Release 2.0 (P4, Q5) | Goal |
+|---|---|---|---|
+| Top `power_mw` | 258.45 mW | 229.22 mW | 243.4 |
+| Digital power | 150.45 mW | 121.22 mW (-19.4%) | 135.4 |
+| Partition `power_mw` | 27.02 mW | 21.83 mW | |
+| Top's placed cells, spares aside | 23,332 | 21,197 (-9.1%) | 21,460 |
+| Partition's cell area, spares aside | 227,633 um2 | 213,299 um2 | 227,633 |
+| Setup, slow, top / partition | +0.022 / +0.307 ns | +0.277 / +0.297 ns | +0.10 |
+| Hold, fast, top / partition | +0.087 / +0.057 ns | +0.054 / +0.075 ns | +0.03 |
+| Flat, Liberty 0.1.3 / 0.1.4, setup | +0.022 / -0.079 ns | +0.277 / +0.008 ns | 0 |
+| `clk_core` spread, flat, slow | 0.521 ns | **0.464 ns** | 0.35 |
+| PHY clock pin against its port flops | +0.086 ns | **+0.154 ns** | 0.100 |
+| Global routing overflow, top / partition | 20 / 0 | **20** / 0 | 0 |
+| Spare fix of 50 gates and 10 flip-flops, top / partition | 824.2 / 288.3 um | **534.4** / 289.5 um | 300 |
+| Fewest spare flip-flops in a group | 0 | 4 | 2 |
+
+Open in release 2.0, with the attempts in the run record:
+
+- the flat `clk_core` spread, 0.464 ns against 0.35 ns: the partitions'
+  own spread is 0.258 ns, and the top's own flip-flops spread over 0.421
+  ns once routed, against 0.304 ns that the balancing step predicted with
+  placement parasitics;
+- the PHY's clock pin, 0.154 ns late against its port flip-flops, a
+  regression from release 1.2's 0.086 ns;
+- the top's 20 global-routing overflows at the PHY's north edge, where
+  the PHY's parallel pins stand at 2.88 um pitch in narrow pockets of its
+  obstruction; a grid origin, layer capacities and a region adjustment each
+  left them;
+- the top's spare fix reach, 534.4 um in the strip east of the PHY's halo;
+- the release run itself: one `make signoff` from a clean checkout, `make
+  handoff` with release 2.0's views and SPEF, and `signoff run --release`
+  at each level.
+
+`make signoff` now builds and signs off release 2.0, with its project
+checks, the flat clock spread, the spare reach and the function checks of
+releases 1.0 to 1.2 (`make function-1x`). Release 1.2 is signed off alone
+by `make signoff-1.2`. CI (`make ci`) runs release 2.0's bench, coverage,
+mutants, four-state check and faults and its early placement; the older
+releases' function checks moved to `make function-1x`.
+
 ## Release 1.2
 
 **Release 1.2 is commit 3413765**, built and signed off by run R5
@@ -379,12 +447,13 @@ The test command, which CI runs:
     make ci
 
 It runs the PHY view check, the four-state reset check and the unit
-testbenches, the partition and top testbenches, coverage and mutants of both
-levels under `signoff` for release 1.0's sources and for release 1.1's
-patched copy (with its four-state check and its REVISION faults), release
-1.2's bench, coverage, mutants, four-state check and LOCK_LOST faults, the
-partition's flow through placement with `signoff --early` on it, and
-`signoff --early` on the top synthesized with the partition as a black box. Other targets:
+testbenches, then release 2.0's bench, coverage and mutants at both levels,
+its four-state check, its `LOCK_LOST` and `REVISION` faults, and its early
+checks: the partition's flow through placement with `signoff --early` on
+it, and `signoff --early` on the top synthesized with the partition as a
+black box. The same checks of releases 1.0, 1.1 and 1.2, whose sources no
+longer change, run in `make function-1x`, which `make signoff` calls.
+Other targets:
 
 | Target | Does |
 |---|---|
@@ -396,7 +465,14 @@ partition's flow through placement with `signoff --early` on it, and
 | `make eco-top-synth`, `eco-top-gds` | release 1.1's top: synthesis of its RTL (for equivalence), then the REVISION patch and spare groups on release 1.0's routed top, and GDS |
 | `make rel12-sources`, `rel12-bench`, `rel12-coverage`, `rel12-mutants`, `rel12-xcheck`, `rel12-faults` | release 1.2's patched sources, its bench, coverage, mutants, four-state check and ten LOCK_LOST faults, each of which the bench must fail |
 | `make rel12-top-synth`, `rel12-top-gds`, `rel12-new-cells` | release 1.2's RTL synthesized for equivalence, the metal ECO on release 1.1's top and GDS, and the database comparison of cells |
-| `make signoff` | releases 1.0 and 1.1 from the sources, release 1.2's metal ECO, `signoff --record` on release 1.1's partition and release 1.2's top, and the project checks on release 1.2 |
+| `make signoff` | release 2.0 at both levels from the sources, the top's two repair rounds, `signoff --record` at each level, the project checks, `clock-spread`, `rel20-spare-reach` and `function-1x` |
+| `make rel20-site-place` ... `rel20-site-views`, `rel20-top-synth` ... `rel20-top-eco-gds` | release 2.0's stages at each level (`flow/release_2_0/`) |
+| `make rel20-bench`, `rel20-coverage`, `rel20-mutants`, `rel20-xcheck`, `rel20-faults`, `rel20-early` | release 2.0's function checks and early checks (CI) |
+| `make clock-spread` | flat `clk_core` arrival over all flip-flops of both levels at the slow corner, against 0.35 ns, and the PHY clock pin against its port flip-flops; a partition whose register tree starts at a delay cell must fail |
+| `make rel20-spare-reach` | spare groups of both levels: fewest flip-flops, nearest group and the reach of a fix of 50 gates and 10 flip-flops; a fix of 200 flip-flops must fail |
+| `make measure` | cells by kind and sign-off's power by group and unit of one release's layouts (release 1.2's by default); an unplaced database and a cut instance list must fail |
+| `make function-1x` | bench, coverage, mutants, four-state checks, faults and early placement of releases 1.0, 1.1 and 1.2 |
+| `make signoff-1.2` | releases 1.0 and 1.1 from the sources, release 1.2's metal ECO, `signoff --record` on release 1.1's partition and release 1.2's top, and the project checks on release 1.2 |
 | `make signoff-1.1` | release 1.1 alone, signed off with its own configurations |
 | `make signoff-1.0` | release 1.0 alone, signed off with its own configurations |
 | `make unit`, `unit-case` | the unit testbenches, and one of them on a damaged copy, which must fail |
@@ -410,9 +486,10 @@ partition's flow through placement with `signoff --early` on it, and
 | `make flat-report` | flat timing of both levels at slow, typical and fast, each corner and mode in a session of its own, with sign-off's parasitics; `FLAT_CELL_LIB_DIR` picks the standard-cell Liberty (default: the kit's revision 0.1.4); all six sessions run, and the target fails after them if one failed |
 
 To rebuild release 1.2 from committed files alone, from a clean checkout
-with an empty `build/` (times of run R3):
+with an empty `build/` (times of run R3; run R6 took 116 minutes on the
+present machine):
 
-    make signoff      # releases 1.0 and 1.1, the metal ECO, sign-off of each level, project checks (92 min)
+    make signoff-1.2  # releases 1.0 and 1.1, the metal ECO, sign-off of each level, project checks (92 min)
     make handoff      # hand-off views of both modes and their check (11 min)
     signoff run signoff/ulta_site_eco.toml --release --out build/signoff/ulta_site_release
     signoff run signoff/ulta_top_1_2.toml --release --out build/signoff/ulta_top_release
