@@ -34,6 +34,16 @@ R4      ulta_site   PASS (9)         +0.307     0         +0.057      0         
 R4      ulta_top    OPEN (9)         +0.022     0         +0.087      - (7)      0           3,688,020     r4_rebuild.rst
 R5      ulta_site   PASS (10)        +0.307     0         +0.057      0          0           238,276       r5_release.rst
 R5      ulta_top    OPEN (10)        +0.022     0         +0.087      - (7)      0           3,688,020     r5_release.rst
+R6      ulta_site   PASS (11)        +0.307     0         +0.057      0          0           238,276       r6_measure.rst
+R6      ulta_top    OPEN (11)        +0.022     0         +0.087      - (7)      0           3,688,020     r6_measure.rst
+P1      ulta_site   sign-off (12)    +0.309     0         +0.029      0          -           -             q5_release_2_0.rst
+P2      ulta_site   sign-off (12)    +0.309     0         +0.062      0          -           -             q5_release_2_0.rst
+P3      ulta_site   FAIL (12)        +0.297     0         +0.075      0          -           225,143       q5_release_2_0.rst
+P4      ulta_site   PASS (12)        +0.297     0         +0.075      0          0           225,143       q5_release_2_0.rst
+Q1      ulta_top    sign-off (12)    -0.992     -6.896    +0.055      20 (2)     -           -             q5_release_2_0.rst
+Q2      ulta_top    sign-off (12)    -0.368     -1.276    +0.054      20 (2)     -           -             q5_release_2_0.rst
+Q3      ulta_top    repair stage     +0.279     0         +0.032      20 (2)     -           -             q5_release_2_0.rst
+Q5      ulta_top    OPEN (12)        +0.277     0         +0.054      20 (2)     0           3,660,733     q5_release_2_0.rst
 ======  ==========  ===============  =========  ========  ==========  =========  ==========  ============  ===============================
 
 (1) Before the clock tree and before hold repair, with ideal clocks.
@@ -85,3 +95,17 @@ an empty build folder, and every database and view equals R3's. The top's
 mutants rise to 26 of 30, against R3's 25 of 30, so the top is open on two
 ``tool:`` rows alone: parasitics and the ``cells_added`` goal. With the
 release bars, the partition passes and the top fails on those two rows.
+
+(11) R6 rebuilt release 1.2 on a new machine from commit c88751f in an
+empty build folder; every database and view equals R5's, and its sign-off
+folders gave the measurement of release 1.2's power and cells that release
+2.0 is judged against.
+
+(12) P and Q runs are release 2.0's working builds of the partition and
+the top, not release runs. P1 to P3 and Q1 to Q3 ran only some sign-off
+checks; P3 failed grid and IR on spare cells whose supply pins were on no
+net. Q4, the second repair round with clock buffers, was measured by the flat
+clock spread (0.709 ns) and by a sign-off run stopped after its slack,
+electrical and clocks checks had passed, before Q5 replaced it. Q5 is open only on
+the parasitics ``tool:`` row.
+
