@@ -138,8 +138,11 @@ within 0.1 ns of each other.
 PHY clock. The balancing step put the PHY's clock pin level with its port
 flip-flops with placement parasitics (-0.004 ns), but after routing and
 extraction the pin is 0.154 ns late (Q5), against 0.086 ns in release 1.2
-and a limit of 0.100 ns. Its buffer stands 143 um north of the PHY edge in
-the port band, and the wire to the pin was not seen at its extracted delay.
+and a limit of 0.100 ns. Its own ``sg13g2_buf_4`` stands 143 um north of
+the PHY edge in the port band and, with sign-off's parasitics at the slow
+corner, drives the wire to the pin with a 0.28 ns slew and 0.30 ns of
+delay, more than placement parasitics gave. A larger driver for that pin is
+the next attempt; it has not been made.
 
 Global routing. The top's 20 overflows remain in the routing row at the
 PHY's north edge (Metal2 13, Metal4 7). The PHY's parallel pins stand at
