@@ -86,7 +86,9 @@ checks, the flat clock spread, the spare reach and the function checks of
 releases 1.0 to 1.2 (`make function-1x`). Release 1.2 is signed off alone
 by `make signoff-1.2`. CI (`make ci`) runs release 2.0's bench, coverage,
 mutants, four-state check and faults and its early placement; the older
-releases' function checks moved to `make function-1x`.
+releases' function checks moved to `make function-1x`. CI (`.ci/run` in a
+clean clone with an empty HOME) passed at commit 315ac5c in 14.1 minutes;
+the later commits change only documents and run records.
 
 ## Release 1.2
 
