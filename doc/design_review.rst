@@ -225,3 +225,18 @@ the same form as the findings above.
      - medium
      - Spare groups are placed after global placement and before the tree, four flip-flops each on the clock port's net, so the tree serves them
      - make rel20-spare-reach on both levels' layouts
+   * - E8
+     - The partition's tree builder hangs eight flip-flops straight on branch nets, which arrive up to 0.2 ns before the other 1,662 and set the partition's own spread of 0.258 ns (run P4)
+     - medium
+     - After the tree each flip-flop on a branch net moves to the nearest leaf below that net with room under the fanout limit (flow/release_2_0/site_post_cts.tcl)
+     - make clock-spread on both layouts flat; sign-off's clocks and slack checks of the partition
+   * - E9
+     - Routed and extracted, the top's flip-flops spread over 0.421 ns against 0.304 ns on placement parasitics, and the PHY clock pin is 0.154 ns late behind an sg13g2_buf_4 whose wire runs 830 um round the PHY's north edge (run Q5)
+     - medium
+     - The PHY's own clock buffer is sg13g2_buf_8; each repair round on the routed top reads sign-off's extraction and gives the next size up to the topmost buffer of each late subtree and to buffers whose loads slew over 0.15 ns, and sizes the PHY's buffer while its pin stands over 0.05 ns from its port flip-flops (flow/release_2_0/top_eco.tcl)
+     - make clock-spread on both layouts flat
+   * - E10
+     - Groups placed by nearest-group reach alone leave a 50-gate and 10 flip-flop fix 534.4 um away in the strip east of the PHY's halo (run Q5)
+     - medium
+     - After the groups of the reach rule, a group is added at each row point near logic whose fix would reach beyond 280 um (flow/release_2_0/spare_fix_cover.tcl, top only)
+     - make rel20-spare-reach on both levels' layouts

@@ -6,19 +6,27 @@
 # Release inputs
 # ----------------------------------------------------------------------------
 
-# Release 1.2 by default, with release 1.1's partition. Release 1.1 is read
-# with HANDOFF_TOP_VARIANT=release_1_1, HANDOFF_TOP_CONFIG=signoff/ulta_top_eco.toml
-# and HANDOFF_TOP_BUILD=eco-top-gds. Release 1.0 is read with
-# HANDOFF_SITE_RESULTS=$(SITE_RESULTS), HANDOFF_SITE_VIEWS holding its views with
-# antenna figures, HANDOFF_TOP_VARIANT=eco2, HANDOFF_SITE_CONFIG=signoff/ulta_site.toml
-# and HANDOFF_TOP_CONFIG=signoff/ulta_top.toml.
-HANDOFF_SITE_RESULTS := $(ECO_SITE_RESULTS)
-HANDOFF_SITE_VIEWS   := $(ECO_SITE_VIEWS)
-HANDOFF_SITE_CONFIG  := signoff/ulta_site_eco.toml
-HANDOFF_TOP_VARIANT  := $(REL12_VARIANT)
-HANDOFF_TOP_RESULTS  := build/ulta_top/results/ihp-sg13g2/ulta_top/$(HANDOFF_TOP_VARIANT)
-HANDOFF_TOP_CONFIG   := signoff/ulta_top_1_2.toml
-HANDOFF_TOP_BUILD    := rel12-top-gds
+# Release 2.0 by default. Release 1.2 is read with
+# HANDOFF_SITE_RESULTS=$(ECO_SITE_RESULTS), HANDOFF_SITE_VIEWS=$(ECO_SITE_VIEWS),
+# HANDOFF_SITE_CONFIG=signoff/ulta_site_eco.toml, HANDOFF_TOP_VARIANT=release_1_2,
+# HANDOFF_TOP_CONFIG=signoff/ulta_top_1_2.toml, HANDOFF_BUILD="phy-views site-gds
+# site-views top-eco-gds eco-site-gds eco-site-views eco-top-gds rel12-top-gds",
+# HANDOFF_SITE_ORFS='$(SITE_ORFS)' and HANDOFF_TOP_ORFS='$(TOP_ORFS)'. Release
+# 1.1 is read so with HANDOFF_TOP_VARIANT=release_1_1,
+# HANDOFF_TOP_CONFIG=signoff/ulta_top_eco.toml and eco-top-gds last in
+# HANDOFF_BUILD. Release 1.0 is read with HANDOFF_SITE_RESULTS=$(SITE_RESULTS),
+# HANDOFF_SITE_VIEWS holding its views with antenna figures,
+# HANDOFF_TOP_VARIANT=eco2, HANDOFF_SITE_CONFIG=signoff/ulta_site.toml and
+# HANDOFF_TOP_CONFIG=signoff/ulta_top.toml.
+HANDOFF_SITE_RESULTS := $(REL20_SITE_RESULTS)
+HANDOFF_SITE_VIEWS   := $(REL20_SITE_VIEWS)
+HANDOFF_SITE_CONFIG  := signoff/ulta_site_2_0.toml
+HANDOFF_TOP_VARIANT  := $(REL20_VARIANT)_eco2
+HANDOFF_TOP_RESULTS   = build/ulta_top/results/ihp-sg13g2/ulta_top/$(HANDOFF_TOP_VARIANT)
+HANDOFF_TOP_CONFIG   := signoff/ulta_top_2_0.toml
+HANDOFF_BUILD        := phy-views rel20-site-gds rel20-site-views rel20-top-eco-gds
+HANDOFF_SITE_ORFS     = $(REL20_SITE_ORFS)
+HANDOFF_TOP_ORFS      = $(REL20_TOP_ORFS)
 
 HANDOFF         := build/handoff
 HANDOFF_RC      := build/handoff_rc
@@ -77,7 +85,7 @@ handoff_shift = HANDOFF_BLOCK=$(1) HANDOFF_ODB=$(abspath $(2))/6_final.odb \
   RUN_SCRIPT=$(CURDIR)/scripts/handoff_shift_lib.tcl RUN_LOG_NAME_STEM=$(1)_shift_$(3) run
 
 .PHONY: handoff handoff-views handoff-check
-handoff: phy-views site-gds site-views top-eco-gds eco-site-gds eco-site-views eco-top-gds $(HANDOFF_TOP_BUILD)
+handoff: $(HANDOFF_BUILD)
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-check
 	ls -l $(HANDOFF)/*
@@ -94,7 +102,7 @@ handoff-views:
 	$(SIGNOFF) run $(HANDOFF_TOP_CONFIG) --only parasitics -j $(NUM_CORES) --out $(HANDOFF_RC)/ulta_top
 	for corner in slow typ fast; do \
 	  case $$corner in slow) suffix=slow_1p08V_125C;; typ) suffix=typ_1p20V_25C;; fast) suffix=fast_1p32V_m40C;; esac; \
-	  $(TOP_ORFS) FLOW_VARIANT=$(HANDOFF_TOP_VARIANT) CORNERS=$$corner \
+	  $(HANDOFF_TOP_ORFS) FLOW_VARIANT=$(HANDOFF_TOP_VARIANT) CORNERS=$$corner \
 	    TYP_LIB_FILES="$(call top_typ_libs,$(abspath $(HANDOFF_SITE_VIEWS))/ulta_site_typ.lib)" \
 	    SITE_LEF=$(abspath $(HANDOFF_SITE_VIEWS))/ulta_site.lef \
 	    SITE_SLOW_LIB=$(abspath $(HANDOFF_SITE_VIEWS))/ulta_site_slow.lib \
@@ -107,9 +115,9 @@ handoff-views:
 	    cp $(HANDOFF_RC)/$$block/parasitics/$$suffix.spef $(HANDOFF)/$$block/$${block}_$$corner.spef || exit 1; \
 	  done; \
 	done
-	$(foreach corner,slow typ fast,$(SITE_ORFS) FLOW_VARIANT=$(notdir $(HANDOFF_SITE_RESULTS)) CORNERS=$(corner) \
+	$(foreach corner,slow typ fast,$(HANDOFF_SITE_ORFS) FLOW_VARIANT=$(notdir $(HANDOFF_SITE_RESULTS)) CORNERS=$(corner) \
 	  $(call handoff_shift,ulta_site,$(HANDOFF_SITE_RESULTS),$(corner))$(newline))
-	$(foreach corner,slow typ fast,$(TOP_ORFS) FLOW_VARIANT=$(HANDOFF_TOP_VARIANT) CORNERS=$(corner) \
+	$(foreach corner,slow typ fast,$(HANDOFF_TOP_ORFS) FLOW_VARIANT=$(HANDOFF_TOP_VARIANT) CORNERS=$(corner) \
 	  TYP_LIB_FILES="$(call top_typ_libs,$(abspath $(HANDOFF))/ulta_site/ulta_site_shift_typ.lib)" \
 	  SITE_LEF=$(abspath $(HANDOFF_SITE_VIEWS))/ulta_site.lef \
 	  SITE_SLOW_LIB=$(abspath $(HANDOFF))/ulta_site/ulta_site_shift_slow.lib \
@@ -126,6 +134,7 @@ handoff-views:
 	  $(HANDOFF_SITE_VIEWS)/ulta_site_typ.lib $(HANDOFF_SITE_VIEWS)/ulta_site_fast.lib $(HANDOFF)/ulta_site/
 	cp constraints/ulta_site_func.sdc constraints/ulta_site_shift.sdc $(HANDOFF)/ulta_site/
 	cp views/rxphy_x4/rxphy_x4.lef views/rxphy_x4/rxphy_x4_*.lib views/rxphy_x4/*.sv $(HANDOFF)/rxphy_x4/
+	cp doc/partition_budgets.rst $(HANDOFF)/ulta_site/
 
 # ----------------------------------------------------------------------------
 # Hand-off check

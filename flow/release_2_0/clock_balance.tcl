@@ -27,7 +27,7 @@ namespace eval ::clock_balance {
   variable tap_buffer      sg13g2_buf_8   ;# where a gate, relay or partition joins the tree, driving its wire
   variable tap_sizes       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   variable relay_buffer    sg13g2_buf_8
-  variable phy_buffer      sg13g2_buf_4
+  variable phy_buffer      sg13g2_buf_8   ;# its routed wire ran 830 um round the congested PHY edge behind a buf_4 (run Q5)
   variable delay_cells     {sg13g2_buf_1 0.13 sg13g2_dlygate4sd1_1 0.24}
 
   # State

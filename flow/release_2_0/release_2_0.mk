@@ -29,7 +29,7 @@ REL20_SITE_FILES    = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json
 REL20_SITE_FLOORPLAN_HOOKS := $(SITE_CONFIG) $(REL20_SITE_CONFIG) $(SITE_HOOKS)
 REL20_SITE_PLACE_HOOKS     := $(addprefix $(REL20_FLOW)/,site_place.mk site_post_global_place.tcl share_ties.tcl \
                                 spares.tcl) eco/spares.tcl
-REL20_SITE_CTS_HOOKS       := $(REL20_FLOW)/site_cts.mk flow/ulta_site/post_cts.tcl
+REL20_SITE_CTS_HOOKS       := $(REL20_FLOW)/site_cts.mk $(REL20_FLOW)/site_post_cts.tcl flow/ulta_site/post_cts.tcl
 REL20_SITE_ROUTE_HOOKS     := flow/ulta_site/pre_global_route.tcl flow/ulta_site/fastroute.tcl
 
 .PHONY: rel20-site-synth rel20-site-floorplan rel20-site-place rel20-site-cts rel20-site-grt \
@@ -153,7 +153,7 @@ REL20_TOP_FLOORPLAN_HOOKS := $(TOP_CONFIG) $(REL20_TOP_CONFIG) $(addprefix $(REL
                              $(TOP_FLOORPLAN_HOOKS) \
                              $(filter-out $(SITE_LEF) $(SITE_SLOW_LIB) $(SITE_FAST_LIB),$(TOP_VIEWS))
 REL20_TOP_PLACE_HOOKS     := $(addprefix $(REL20_FLOW)/,top_place.mk top_post_global_place.tcl share_ties.tcl \
-                               spares.tcl) eco/spares.tcl $(TOP_PLACE_HOOKS)
+                               spares.tcl spare_fix_cover.tcl) eco/spares.tcl $(TOP_PLACE_HOOKS)
 REL20_TOP_CTS_HOOKS       := $(addprefix $(REL20_FLOW)/,top_cts.mk top_post_cts.tcl clock_balance.tcl)
 REL20_TOP_ROUTE_HOOKS     := $(TOP_ROUTE_HOOKS)
 
@@ -308,10 +308,13 @@ rel20-top-early: rel20-sources
 # rounds did. The second mends what the first one's new wires broke.
 REL20_TOP_FINAL := $(TOP_BUILD)/results/ihp-sg13g2/ulta_top/$(REL20_VARIANT)_eco2
 
-# Release 1.0's settings, but clock pins over slew get a larger leaf driver
-# (top_eco.tcl) in place of a buffer of their own
+# Release 1.0's settings, but clock drivers are resized by arrival
+# (top_eco.tcl) in place of a buffer of their own before slow clock pins:
+# loads over 0.15 ns of slew, leaves 0.12 ns either side of the median, the
+# PHY clock pin 0.05 ns either side of its port flip-flops (half its limit)
 REL20_ECO_SETTINGS := $(subst ULTA_ECO_CLOCK_SLEW=0.15,ULTA_ECO_CLOCK_SLEW=100,$(TOP_ECO_SETTINGS)) \
-                      ULTA_REL20_CLOCK_SLEW=0.15 ULTA_ROOT=$(CURDIR)
+                      ULTA_REL20_CLOCK_SLEW=0.15 ULTA_REL20_CLOCK_WINDOW=0.12 ULTA_REL20_PHY_WINDOW=0.05 \
+                      ULTA_ROOT=$(CURDIR)
 
 .PHONY: rel20-top-eco rel20-top-eco-gds
 rel20-top-eco: $(REL20_TOP_FINAL)/6_final.odb

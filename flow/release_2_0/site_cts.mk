@@ -15,3 +15,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 # Sign-off read the fast corner's hold 0.051 ns short of the 0.08 ns that
 # repair aimed at (run P1), at the queue SRAMs' inputs
 export HOLD_SLACK_MARGIN = 0.1
+
+# Flip-flops that the tree builder hangs on branch nets move onto leaves
+# before repair (site_post_cts.tcl, which then sources the partition's own
+# post_cts.tcl)
+export POST_CTS_TCL = $(REL20_FLOW)/site_post_cts.tcl

@@ -1,42 +1,235 @@
 # ============================================================================
-# top_eco.tcl: release 1.0's repair round, clock leaves upsized
+# top_eco.tcl: release 1.0's repair round, clock drivers sized by arrival
 # ============================================================================
 
 # Release 1.0's round puts a buffer of its own in front of clock pins that
 # slew over ULTA_ECO_CLOCK_SLEW. On release 2.0's balanced tree that added
 # about 0.3 ns to those flip-flops, and the flat spread rose from 0.427 to
 # 0.709 ns (run Q4). Release 2.0 sets that limit out of reach and instead
-# gives the leaf driver of each such pin the next size up, just before the
-# round's design repair, whose legalization and rerouting then take it in.
+# resizes clock drivers by their flip-flops' arrival in sign-off's
+# extraction, which this round reads, just before the round's design
+# repair, whose legalization and rerouting then take them in.
+#
+# With sign-off's parasitics the routed top spread its own flip-flops over
+# 0.421 ns against 0.304 ns with placement parasitics (run Q5): the late end
+# (2.88 ns) lay below one sg13g2_buf_8 branch whose long routed net slowed
+# the edge at its leaves (0.26 ns a stage against 0.13), the early end
+# (2.46 ns) on short gated leaves, and the PHY clock pin 0.154 ns late
+# behind an sg13g2_buf_4 whose routed wire ran 830 um round the PHY's
+# congested north edge. Each round therefore
+# - gives the next size up to the topmost clock buffer of each subtree
+#   whose flip-flops all arrive after the median, and more than
+#   ULTA_REL20_CLOCK_WINDOW after it on average,
+# - gives the next size up to a clock buffer whose loads slew over
+#   ULTA_REL20_CLOCK_SLEW, where its flip-flops arrive at or after the
+#   median,
+# - sizes the PHY's own buffer up or down while its clock pin stands more
+#   than ULTA_REL20_PHY_WINDOW from its port flip-flops' mean.
+# The median is that of the top's flip-flops at the slow corner. Buffers
+# that feed a partition's clock pin are left to the balancing step, whose
+# sizes centre the partitions.
+
+namespace eval ::rel20_eco {
+  variable up   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
+                 sg13g2_buf_8 sg13g2_buf_16}
+  variable down {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}  ;# the PHY's alone
+}
+
+proc ::rel20_eco::is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc ::rel20_eco::is_flop {inst} {
+  return [string match sg13g2_*df* [[$inst getMaster] getName]]
+}
+
+# A clock buffer's or gate's clock input
+proc ::rel20_eco::input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc ::rel20_eco::output {inst} {
+  foreach name {X GCLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Flip-flops, partitions and the PHY below a net, through buffers and gates
+proc ::rel20_eco::below {net} {
+  set flops {}
+  set macros 0
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        incr macros
+      } elseif {[is_flop $inst]} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend flops [$inst getName]
+        }
+      } else {
+        set out [output $inst]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      }
+    }
+  }
+  return [list $flops $macros]
+}
+
+proc ::rel20_eco::mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc ::rel20_eco::resize {inst table reason} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $table $master]} {
+    puts "eco: clock driver [$inst getName] ($master) has no size to go to, $reason"
+    return
+  }
+  set other [dict get $table $master]
+  $inst swapMaster [[ord::get_db] findMaster $other]
+  puts "eco: clock driver [$inst getName] $master -> $other, $reason"
+}
+
+proc ::rel20_eco::clock_sizes {} {
+  variable up
+  variable down
+  if {[info commands ::clock_arrival::latencies] eq ""} {
+    source /opt/signoff/sdc.tcl
+  }
+  set block [ord::get_db_block]
+  set slew_limit $::env(ULTA_REL20_CLOCK_SLEW)
+  set window $::env(ULTA_REL20_CLOCK_WINDOW)
+  set phy_window $::env(ULTA_REL20_PHY_WINDOW)
+
+  # Arrival of every top flip-flop on clk_core, slow corner, ns
+  set arrivals [dict create]
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  dict for {pin corners} [dict get $latencies clk_core] {
+    dict set arrivals [[sta::sta_to_db_inst [$pin instance]] getName] [expr {[dict get $corners slow] * 1e9}]
+  }
+  set sorted [lsort -real [dict values $arrivals]]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+  puts [format "eco: clk_core at the top's flip-flops %.3f to %.3f ns, median %.3f ns" \
+    [lindex $sorted 0] [lindex $sorted end] $median]
+
+  # The PHY's own buffer, by its pin against its port flip-flops
+  set phy_buffer [$block findInst clock_balance_u_phy]
+  if {$phy_buffer ne "NULL"} {
+    set phy_times {}
+    dict for {name time} $arrivals {
+      if {[string match u_phy_if.* $name]} {
+        lappend phy_times $time
+      }
+    }
+    set phy_times_pin [::clock_arrival::at_vertex [lindex [[get_pins u_phy/clk] vertices] 0] rise]
+    set skew [expr {[dict get $phy_times_pin clk_core slow] * 1e9 - [mean $phy_times]}]
+    if {$skew > $phy_window} {
+      resize $phy_buffer $up [format "PHY clock pin %+.3f ns from its port flip-flops" $skew]
+    } elseif {$skew < -$phy_window} {
+      resize $phy_buffer $down [format "PHY clock pin %+.3f ns from its port flip-flops" $skew]
+    } else {
+      puts [format "eco: PHY clock pin %+.3f ns from its port flip-flops, its buffer kept" $skew]
+    }
+  }
+
+  # Every other clock buffer: the flip-flops below it, and whether they
+  # all lie on one side of the median, early or late by more than the
+  # window on average
+  set stats [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_buffer $inst] || $inst eq $phy_buffer} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    lassign [below $net] flops macros
+    set times {}
+    foreach flop $flops {
+      if {[dict exists $arrivals $flop]} {
+        lappend times [dict get $arrivals $flop]
+      }
+    }
+    if {$macros || ![llength $times]} {
+      continue
+    }
+    set middle [mean $times]
+    set side none
+    if {$middle < $median - $window && [tcl::mathfunc::max {*}$times] < $median} {
+      set side early
+    } elseif {$middle > $median + $window && [tcl::mathfunc::min {*}$times] > $median} {
+      set side late
+    }
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set load [$iterm getInst]
+        set slew [expr {max($slew, [get_property [get_pins "[$load getName]/[[$iterm getMTerm] getName]"] slew_max])}]
+      }
+    }
+    dict set stats [$inst getName] [list $inst $middle $side $slew]
+  }
+
+  # The topmost buffer of each late subtree takes the next size up, since
+  # that moves every flip-flop below it; above a clock gate the subtree
+  # goes on at the gate's own driver. A buffer whose loads slew over the
+  # limit and whose flip-flops arrive at or after the median takes the next
+  # size up too. Early subtrees are left: a smaller driver on these short
+  # nets loads its own driver less and came out no later.
+  set changes {}
+  dict for {name stat} $stats {
+    lassign $stat inst middle side slew
+    set parent_side none
+    set current $inst
+    while {1} {
+      set source [[input $current] getNet]
+      if {$source eq "NULL" || [$source getFirstOutput] eq "NULL"} {
+        break
+      }
+      set current [[$source getFirstOutput] getInst]
+      if {[dict exists $stats [$current getName]]} {
+        set parent_side [lindex [dict get $stats [$current getName]] 2]
+        break
+      }
+      if {[input $current] eq "NULL"} {
+        break
+      }
+    }
+    if {$side eq "late" && $parent_side ne "late"} {
+      lappend changes [list $inst $up [format "flip-flops below at %.3f ns, late" $middle]]
+    } elseif {$side ne "early" && $middle >= $median && $slew > $slew_limit} {
+      lappend changes [list $inst $up [format "loads slew %.3f ns, flip-flops below at %.3f ns" $slew $middle]]
+    }
+  }
+  foreach change $changes {
+    ::rel20_eco::resize {*}$change
+  }
+  puts "eco: [llength $changes] clock buffers resized by arrival"
+}
+
 if {[info commands ::ulta_eco_repair_design] eq ""} {
   rename ::repair_design ::ulta_eco_repair_design
   proc ::repair_design {args} {
-    set block [ord::get_db_block]
-    set drivers [dict create]
-    foreach inst [$block getInsts] {
-      if {![string match sg13g2_*df* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set net [[$inst findITerm CLK] getNet]
-      if {$net eq "NULL"} {
-        continue
-      }
-      set slew [get_property [get_pins "[$inst getName]/CLK"] slew_max]
-      set driver [$net getFirstOutput]
-      if {$slew > $::env(ULTA_REL20_CLOCK_SLEW) && $driver ne "NULL"} {
-        dict set drivers [[$driver getInst] getName] [$driver getInst]
-      }
-    }
-    set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-    dict for {name driver} $drivers {
-      set master [[$driver getMaster] getName]
-      if {[dict exists $sizes $master]} {
-        $driver swapMaster [[ord::get_db] findMaster [dict get $sizes $master]]
-        puts "eco: clock leaf $name $master -> [dict get $sizes $master]"
-      } else {
-        puts "eco: clock leaf $name ($master) has no larger size"
-      }
-    }
+    ::rel20_eco::clock_sizes
     ::ulta_eco_repair_design {*}$args
   }
 }

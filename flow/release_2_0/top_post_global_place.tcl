@@ -6,3 +6,4 @@ source $::env(ULTA_ROOT)/flow/ulta_top/sram_ports.tcl
 source $::env(ULTA_ROOT)/flow/ulta_top/scan_stitch.tcl
 source $::env(ULTA_ROOT)/flow/release_2_0/share_ties.tcl
 source $::env(ULTA_ROOT)/flow/release_2_0/spares.tcl
+source $::env(ULTA_ROOT)/flow/release_2_0/spare_fix_cover.tcl
