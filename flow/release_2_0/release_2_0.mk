@@ -274,6 +274,25 @@ rel20-spare-case:
 	$(call rel20_spare_level,ulta_site_case,$(REL20_SITE_RESULTS)/6_final.odb,SPARE_FIX_FLOPS=200)
 
 # ----------------------------------------------------------------------------
+# Flat timing of release 2.0
+# ----------------------------------------------------------------------------
+
+# make flat-report on release 2.0's routed layouts and sign-off's
+# extraction of each, first with the kit's own Liberty (revision 0.1.4),
+# then with the flow platform's (0.1.3), which the flow and sign-off read.
+# Both must pass at three corners in both modes.
+REL20_FLAT = TOP_FINAL=$(REL20_TOP_FINAL) SITE_FINAL=$(REL20_SITE_RESULTS) \
+             FLAT_TOP_SIGNOFF=$(SIGNOFF_OUT)/ulta_top_2_0 FLAT_SITE_SIGNOFF=$(SIGNOFF_OUT)/ulta_site_2_0
+
+.PHONY: rel20-flat-report
+rel20-flat-report:
+	status=0; \
+	$(MAKE) --no-print-directory flat-report $(REL20_FLAT) CHECKS_BUILD=build/checks_2_0 || status=1; \
+	$(MAKE) --no-print-directory flat-report $(REL20_FLAT) CHECKS_BUILD=build/checks_2_0_lib013 \
+	  FLAT_CELL_LIB_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2/lib || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Early checks of release 2.0 (CI)
 # ----------------------------------------------------------------------------
 
@@ -312,7 +331,13 @@ REL20_TOP_FINAL := $(TOP_BUILD)/results/ihp-sg13g2/ulta_top/$(REL20_VARIANT)_eco
 # (top_eco.tcl) in place of a buffer of their own before slow clock pins:
 # loads over 0.15 ns of slew, leaves 0.12 ns either side of the median, the
 # PHY clock pin 0.05 ns either side of its port flip-flops (half its limit)
-REL20_ECO_SETTINGS := $(subst ULTA_ECO_CLOCK_SLEW=0.15,ULTA_ECO_CLOCK_SLEW=100,$(TOP_ECO_SETTINGS)) \
+# Setup is repaired to 0.35 ns in place of 0.05: the flow times with the
+# platform's Liberty (revision 0.1.3), and the kit's own (0.1.4), which
+# make flat-report must also pass, read the worst path of run Q6 0.196 ns
+# slower (+0.129 against -0.067 ns, the correlator's reference word); 29
+# endpoints lay under 0.35 ns.
+REL20_ECO_SETTINGS := $(subst ULTA_ECO_SETUP_MARGIN=0.05,ULTA_ECO_SETUP_MARGIN=0.35,\
+                        $(subst ULTA_ECO_CLOCK_SLEW=0.15,ULTA_ECO_CLOCK_SLEW=100,$(TOP_ECO_SETTINGS))) \
                       ULTA_REL20_CLOCK_SLEW=0.15 ULTA_REL20_CLOCK_WINDOW=0.12 ULTA_REL20_PHY_WINDOW=0.05 \
                       ULTA_ROOT=$(CURDIR)
 
