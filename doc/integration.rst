@@ -31,31 +31,39 @@ specification and the function in the design specification.
 
 ``make handoff`` builds the views of both levels from their final databases
 with the installed tools and gathers them in ``build/handoff/``, one folder
-a block. It first builds the layouts (by default ``make eco-site-gds
-eco-site-views rel12-top-gds``, release 1.1's partition and release 1.2's
-top) and the PHY views, then runs ``make
-handoff-views`` and ``make handoff-check``, which start no layout stage of
-their own.
+a block. It first builds the layouts (by default ``make phy-views
+rel20-site-gds rel20-site-views rel20-top-eco-gds``, release 2.0 at both
+levels) and the PHY views, then runs ``make handoff-views`` and ``make
+handoff-check``, which start no layout stage of their own.
 
 1.1 Release inputs
 ------------------
 
-Release 1.2 is the default. Release 1.1 or 1.0 is gathered by setting
+Release 2.0 is the default. Release 1.2, 1.1 or 1.0 is gathered by setting
 the make variables in the following table to its inputs, which leaves its
 databases and views unchanged. The partition's results lie under
 ``build/ulta_site/results/ihp-sg13g2/ulta_site/`` and the top's under
-``build/ulta_top/results/ihp-sg13g2/ulta_top/``.
+``build/ulta_top/results/ihp-sg13g2/ulta_top/``. For releases 1.0 to 1.2,
+HANDOFF_SITE_ORFS is ``$(SITE_ORFS)`` and HANDOFF_TOP_ORFS ``$(TOP_ORFS)``,
+the flow settings of those releases.
 
-====================  ===========================  ========================  ==========================  ==========================
-Variable              Input                        Release 1.0               Release 1.1                 Release 1.2 (default)
-====================  ===========================  ========================  ==========================  ==========================
-HANDOFF_SITE_RESULTS  partition database and GDS   folder ``base``           folder ``release_1_1``      folder ``release_1_1``
-HANDOFF_SITE_VIEWS    partition LEF and Liberty    see below                 build/ulta_site/views_1_1   build/ulta_site/views_1_1
-HANDOFF_TOP_VARIANT   top database and GDS         folder ``eco2``           folder ``release_1_1``      folder ``release_1_2``
-HANDOFF_SITE_CONFIG   partition extraction         signoff/ulta_site.toml    signoff/ulta_site_eco.toml  signoff/ulta_site_eco.toml
-HANDOFF_TOP_CONFIG    top extraction               signoff/ulta_top.toml     signoff/ulta_top_eco.toml   signoff/ulta_top_1_2.toml
-HANDOFF_TOP_BUILD     make target of the top       ``top-eco-gds``           ``eco-top-gds``             ``rel12-top-gds``
-====================  ===========================  ========================  ==========================  ==========================
+====================  ===========================  ========================  ==========================  ==========================  ============================
+Variable              Input                        Release 1.0               Release 1.1                 Release 1.2                 Release 2.0 (default)
+====================  ===========================  ========================  ==========================  ==========================  ============================
+HANDOFF_SITE_RESULTS  partition database and GDS   folder ``base``           folder ``release_1_1``      folder ``release_1_1``      folder ``release_2_0``
+HANDOFF_SITE_VIEWS    partition LEF and Liberty    see below                 build/ulta_site/views_1_1   build/ulta_site/views_1_1   build/ulta_site/views_2_0
+HANDOFF_TOP_VARIANT   top database and GDS         folder ``eco2``           folder ``release_1_1``      folder ``release_1_2``      folder ``release_2_0_eco2``
+HANDOFF_SITE_CONFIG   partition extraction         signoff/ulta_site.toml    signoff/ulta_site_eco.toml  signoff/ulta_site_eco.toml  signoff/ulta_site_2_0.toml
+HANDOFF_TOP_CONFIG    top extraction               signoff/ulta_top.toml     signoff/ulta_top_eco.toml   signoff/ulta_top_1_2.toml   signoff/ulta_top_2_0.toml
+HANDOFF_BUILD         make targets, last the top   ``top-eco-gds``           ``eco-top-gds``             ``rel12-top-gds``           ``rel20-top-eco-gds``
+====================  ===========================  ========================  ==========================  ==========================  ============================
+
+For releases 1.0 to 1.2, HANDOFF_BUILD holds ``phy-views site-gds
+site-views top-eco-gds``, then for 1.1 and 1.2 ``eco-site-gds
+eco-site-views``, then the top's target of the table. Release 2.0's is
+``phy-views rel20-site-gds rel20-site-views rel20-top-eco-gds``. Release
+2.0's partition folder also receives the partition budgets
+(``partition_budgets.rst``).
 
 Release 1.0's partition LEF in ``build/ulta_site/views/`` has no antenna
 figures and fails the hand-off check. For release 1.0, HANDOFF_SITE_VIEWS
@@ -82,7 +90,8 @@ ulta_top/      ``ulta_top.gds``, ``ulta_top.lef``, ``ulta_top_{slow,typ,fast}.li
 ulta_site/     ``ulta_site.gds``, ``ulta_site.lef`` (with pin antenna figures),
                ``ulta_site_{slow,typ,fast}.lib`` (functional),
                ``ulta_site_shift_{slow,typ,fast}.lib`` (scan shift), ``ulta_site.v``,
-               ``ulta_site_{slow,typ,fast}.spef``, ``ulta_site_{func,shift}.sdc``
+               ``ulta_site_{slow,typ,fast}.spef``, ``ulta_site_{func,shift}.sdc``,
+               ``partition_budgets.rst`` (the partition's port budgets)
 rxphy_x4/      ``rxphy_x4.lef``, three Liberty views and the behavioural model, as
                committed
 =============  =====================================================================

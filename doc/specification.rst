@@ -731,9 +731,15 @@ ulta_site  24      648    96          11,844      106.4           289.5
 ulta_top   72      1,944  288         35,533      133.5           534.4
 =========  ======  =====  ==========  ==========  ==============  ===============
 
-The top's fix reach misses 300 um in the strip between the PHY's halo and
-``u_site2``, where the cover rule's groups stand 151 um apart and a fix of
-50 gates needs a fourth group. That target is open for release 2.0.
+A fix of 50 gates and 10 flip-flops needs four groups, since a group holds
+16 gates and four flip-flops. In the strips between the PHY's halo and the
+partitions the grid and the reach rule leave groups 150 um apart in one
+line, and at a strip's south end the fourth lay 534.4 um away (run Q5). The
+top therefore adds a group at every free row point where such a fix would
+reach beyond 280 um, 20 um short of the target for legalization to move a
+group's cells (``flow/release_2_0/spare_fix_cover.tcl``); every free row
+point counts, not only those with logic near, because the tree and repair
+put cells where global placement had none (run Q6).
 
 9. Derivations
 ==============

@@ -330,7 +330,8 @@ REL20_TOP_FINAL := $(TOP_BUILD)/results/ihp-sg13g2/ulta_top/$(REL20_VARIANT)_eco
 # Release 1.0's settings, but clock drivers are resized by arrival
 # (top_eco.tcl) in place of a buffer of their own before slow clock pins:
 # loads over 0.15 ns of slew, leaves 0.12 ns either side of the median, the
-# PHY clock pin 0.05 ns either side of its port flip-flops (half its limit)
+# PHY clock pin 0.05 ns either side of its port flip-flops (half its limit),
+# partitions 0.04 ns either side of the median
 # Setup is repaired to 0.35 ns in place of 0.05: the flow times with the
 # platform's Liberty (revision 0.1.3), and the kit's own (0.1.4), which
 # make flat-report must also pass, read the worst path of run Q6 0.196 ns
@@ -339,6 +340,7 @@ REL20_TOP_FINAL := $(TOP_BUILD)/results/ihp-sg13g2/ulta_top/$(REL20_VARIANT)_eco
 REL20_ECO_SETTINGS := $(subst ULTA_ECO_SETUP_MARGIN=0.05,ULTA_ECO_SETUP_MARGIN=0.35,\
                         $(subst ULTA_ECO_CLOCK_SLEW=0.15,ULTA_ECO_CLOCK_SLEW=100,$(TOP_ECO_SETTINGS))) \
                       ULTA_REL20_CLOCK_SLEW=0.15 ULTA_REL20_CLOCK_WINDOW=0.12 ULTA_REL20_PHY_WINDOW=0.05 \
+                      ULTA_REL20_SITE_WINDOW=0.04 \
                       ULTA_ROOT=$(CURDIR)
 
 .PHONY: rel20-top-eco rel20-top-eco-gds

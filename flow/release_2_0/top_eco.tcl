@@ -24,10 +24,15 @@
 #   ULTA_REL20_CLOCK_SLEW, where its flip-flops arrive at or after the
 #   median,
 # - sizes the PHY's own buffer up or down while its clock pin stands more
-#   than ULTA_REL20_PHY_WINDOW from its port flip-flops' mean.
-# The median is that of the top's flip-flops at the slow corner. Buffers
-# that feed a partition's clock pin are left to the balancing step, whose
-# sizes centre the partitions.
+#   than ULTA_REL20_PHY_WINDOW from its port flip-flops' mean,
+# - sizes each partition's clock tap buffer up or down while the middle of
+#   its flip-flops' window stands more than ULTA_REL20_SITE_WINDOW from the
+#   median: the balancing step centred the partitions within 0.1 ns on
+#   placement parasitics, and routed they lay 0.22 ns apart (u_site2 at
+#   2.598 ns, u_site3 at 2.821 ns on average, run R7), which set the flat
+#   spread at 0.387 ns.
+# The median is that of the top's flip-flops at the slow corner. Other
+# buffers that feed a partition's clock pin are left as they are.
 
 namespace eval ::rel20_eco {
   variable up   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
@@ -129,6 +134,48 @@ proc ::rel20_eco::clock_sizes {} {
   set median [lindex $sorted [expr {[llength $sorted] / 2}]]
   puts [format "eco: clk_core at the top's flip-flops %.3f to %.3f ns, median %.3f ns" \
     [lindex $sorted 0] [lindex $sorted end] $median]
+
+  # Each partition's tap buffer, which drives the wire to the buffer at its
+  # clock pin, by the middle of its flip-flops' window against the median:
+  # the pin's arrival plus the mean of the minimum and maximum clock tree
+  # paths of the partition's slow Liberty view
+  set view [lsearch -inline -glob $::env(SLOW_LIB_FILES) */ulta_site_*.lib]
+  if {$view eq ""} {
+    error "eco: no partition view in SLOW_LIB_FILES"
+  }
+  set channel [open $view]
+  set liberty [read $channel]
+  close $channel
+  set clock_pin [string first {pin("clk_core")} $liberty]
+  set insertion {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set at [string first $type $liberty $clock_pin]
+    if {$clock_pin < 0 || $at < 0 || ![regexp -start $at {values\("([0-9.eE+-]+)"\)} $liberty -> value]} {
+      error "eco: no $type on clk_core in $view"
+    }
+    lappend insertion $value
+  }
+  set site_middle [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2}]
+  set site_window $::env(ULTA_REL20_SITE_WINDOW)
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ulta_site"} {
+      continue
+    }
+    set tap [$block findInst "clock_balance_[$inst getName]_tap"]
+    if {$tap eq "NULL"} {
+      error "eco: [$inst getName] has no clock tap buffer"
+    }
+    set pin_times [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/clk_core] vertices] 0] rise]
+    set error [expr {[dict get $pin_times clk_core slow] * 1e9 + $site_middle - $median}]
+    set reason [format "%s flip-flops %+.3f ns from the median" [$inst getName] $error]
+    if {$error > $site_window} {
+      resize $tap $up $reason
+    } elseif {$error < -$site_window} {
+      resize $tap $down $reason
+    } else {
+      puts "eco: [$inst getName] flip-flops [format %+.3f $error] ns from the median, its tap buffer kept"
+    }
+  }
 
   # The PHY's own buffer, by its pin against its port flip-flops
   set phy_buffer [$block findInst clock_balance_u_phy]
