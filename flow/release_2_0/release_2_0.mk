@@ -154,7 +154,7 @@ REL20_TOP_FLOORPLAN_HOOKS := $(TOP_CONFIG) $(REL20_TOP_CONFIG) $(addprefix $(REL
                              $(filter-out $(SITE_LEF) $(SITE_SLOW_LIB) $(SITE_FAST_LIB),$(TOP_VIEWS))
 REL20_TOP_PLACE_HOOKS     := $(addprefix $(REL20_FLOW)/,top_place.mk top_post_global_place.tcl share_ties.tcl \
                                spares.tcl spare_fix_cover.tcl) eco/spares.tcl $(TOP_PLACE_HOOKS)
-REL20_TOP_CTS_HOOKS       := $(addprefix $(REL20_FLOW)/,top_cts.mk top_post_cts.tcl clock_balance.tcl)
+REL20_TOP_CTS_HOOKS       := $(addprefix $(REL20_FLOW)/,top_cts.mk top_post_cts.tcl clock_balance.tcl far_sinks.tcl)
 REL20_TOP_ROUTE_HOOKS     := $(TOP_ROUTE_HOOKS)
 
 .PHONY: rel20-top-synth rel20-top-floorplan rel20-top-place rel20-top-cts rel20-top-grt \

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] far_sinks.tcl]
 
 # ----------------------------------------------------------------------------
 # Constraints on the built tree
