@@ -433,7 +433,8 @@ signoff: phy-views rel20-site-gds rel20-site-views rel20-top-synth rel20-top-eco
 	$(SIGNOFF) run signoff/ulta_top_2_0.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/ulta_top_2_0 || status=1; \
 	$(MAKE) --no-print-directory project-checks TOP_FINAL=$(REL20_TOP_FINAL) SITE_FINAL=$(REL20_SITE_RESULTS) \
 	  CHECKS_BUILD=build/checks_2_0 || status=1; \
-	$(MAKE) --no-print-directory clock-spread rel20-spare-reach || status=1; \
+	$(MAKE) --no-print-directory clock-spread || status=1; \
+	$(MAKE) --no-print-directory rel20-spare-reach || status=1; \
 	$(MAKE) --no-print-directory function-1x || status=1; \
 	exit $$status
 

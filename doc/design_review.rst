@@ -233,10 +233,20 @@ the same form as the findings above.
    * - E9
      - Routed and extracted, the top's flip-flops spread over 0.421 ns against 0.304 ns on placement parasitics, and the PHY clock pin is 0.154 ns late behind an sg13g2_buf_4 whose wire runs 830 um round the PHY's north edge (run Q5)
      - medium
-     - The PHY's own clock buffer is sg13g2_buf_8; each repair round on the routed top reads sign-off's extraction and gives the next size up to the topmost buffer of each late subtree and to buffers whose loads slew over 0.15 ns, and sizes the PHY's buffer while its pin stands over 0.05 ns from its port flip-flops (flow/release_2_0/top_eco.tcl)
-     - make clock-spread on both layouts flat
+     - The PHY's own clock buffer is sg13g2_buf_8; each repair round on the routed top reads sign-off's extraction and gives the next size up to the topmost buffer of each late subtree and to buffers whose loads slew over 0.15 ns, sizes the PHY's buffer while its pin stands over 0.05 ns from its port flip-flops, and sizes each partition's clock tap buffer while its window's middle stands over 0.04 ns from the median (flow/release_2_0/top_eco.tcl)
+     - make clock-spread on both layouts flat: the PHY pin passes (+0.013 ns, run R8); the flat spread stays open at 0.374 ns (signoff/pending)
    * - E10
      - Groups placed by nearest-group reach alone leave a 50-gate and 10 flip-flop fix 534.4 um away in the strip east of the PHY's halo (run Q5)
      - medium
-     - After the groups of the reach rule, a group is added at each row point near logic whose fix would reach beyond 280 um (flow/release_2_0/spare_fix_cover.tcl, top only)
-     - make rel20-spare-reach on both levels' layouts
+     - After the groups of the reach rule, a group is added at each free row point whose fix would reach beyond 280 um (flow/release_2_0/spare_fix_cover.tcl, top only)
+     - make rel20-spare-reach on both levels' layouts (top 266.1 um, run R8)
+   * - E11
+     - The balancing step, on placement parasitics, leaves a spare flip-flop 283 um from its clock leaf's driver; routed, its clock pin slews 420 ps against sign-off's 150 ps (run R7)
+     - medium
+     - After the balancing step, spare flip-flops more than 150 um from their leaf's driver move to the nearest leaf of their domain within that distance (flow/release_2_0/far_sinks.tcl)
+     - sign-off's clocks check at the top (run R8)
+   * - E12
+     - The flow and sign-off time with the platform's Liberty 0.1.3; the kit's 0.1.4 read the worst path of run Q6 0.196 ns slower, -0.067 ns
+     - medium
+     - The repair rounds on the routed top aim at 0.35 ns of setup slack in place of 0.05 ns (flow/release_2_0/release_2_0.mk)
+     - make rel20-flat-report with both Liberty revisions, three corners and both modes

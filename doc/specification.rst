@@ -721,14 +721,14 @@ north corridor the groups stand at 75 um pitch in place of the grid's line,
 because at 150 um a fix at the corridor's west end would find its fourth
 group about 525 um away. The groups' cells are marked do-not-touch, the
 flip-flops aside, whose clock pins the tree builder moves. The following
-table gives the spares of release 2.0's working layouts (runs P4 and Q5).
+table gives the spares of release 2.0's layouts (run R8).
 
 =========  ======  =====  ==========  ==========  ==============  ===============
 Level      Groups  Cells  Flip-flops  Area (um2)  Nearest group   50 gates and 10
                                                   at most (um)    flip-flops (um)
 =========  ======  =====  ==========  ==========  ==============  ===============
 ulta_site  24      648    96          11,844      106.4           289.5
-ulta_top   72      1,944  288         35,533      133.5           534.4
+ulta_top   78      2,106  312         38,494      133.6           266.1
 =========  ======  =====  ==========  ==========  ==============  ===============
 
 A fix of 50 gates and 10 flip-flops needs four groups, since a group holds

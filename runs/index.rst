@@ -44,6 +44,12 @@ Q1      ulta_top    sign-off (12)    -0.992     -6.896    +0.055      20 (2)    
 Q2      ulta_top    sign-off (12)    -0.368     -1.276    +0.054      20 (2)     -           -             q5_release_2_0.rst
 Q3      ulta_top    repair stage     +0.279     0         +0.032      20 (2)     -           -             q5_release_2_0.rst
 Q5      ulta_top    OPEN (12)        +0.277     0         +0.054      20 (2)     0           3,660,733     q5_release_2_0.rst
+P5      ulta_site   PASS (13)        +0.286     0         +0.076      0          0           225,111       r8_release.rst
+Q6      ulta_top    FAIL (13)        +0.129     0         +0.051      21 (2)     0           3,661,520     r8_release.rst
+R7      ulta_site   PASS (13)        +0.286     0         +0.076      0          0           225,111       r8_release.rst
+R7      ulta_top    FAIL (13)        +0.361     0         +0.068      20 (2)     0           3,668,353     r8_release.rst
+R8      ulta_site   PASS (14)        +0.286     0         +0.076      0          0           225,111       r8_release.rst
+R8      ulta_top    OPEN (14)        +0.385     0         +0.067      20 (2)     0           3,668,172     r8_release.rst
 ======  ==========  ===============  =========  ========  ==========  =========  ==========  ============  ===============================
 
 (1) Before the clock tree and before hold repair, with ideal clocks.
@@ -109,3 +115,18 @@ clock spread (0.709 ns) and by a sign-off run stopped after its slack,
 electrical and clocks checks had passed, before Q5 replaced it. Q5 is open only on
 the parasitics ``tool:`` row.
 
+(13) P5 and Q6 are working runs of release 2.0 and R7 a release run (commit
+da37624, clean checkout, empty build folder) whose misses the next commits
+answer. Q6 failed ``record`` alone, on the count of excepted endpoints
+against Q5's recorded row, and met the flat clock spread (0.313 ns); R7's
+top failed ``clocks`` on one spare flip-flop's clock slew (420 ps) and
+missed the flat clock spread (0.387 ns). The partition of P5, R7 and R8 is
+the same layout.
+
+(14) R8 is the run of release 2.0 at commit 848bcdb: both levels from an
+empty build folder, sign-off with ``--record``, hand-off, ``--release`` at
+each level and flat timing with both Liberty revisions. The partition is
+signed off; the top is open on the parasitics ``tool:`` row, and release
+2.0's own targets of the flat clock spread (0.374 ns) and the top's 20
+global-routing overflows stay open under the three-attempt rule. The area
+is standard cells with spares plus macros, as sign-off reports them.

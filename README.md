@@ -11,84 +11,110 @@ against site 0 and updates their delays through a loop filter. An AXI4-Lite
 register file configures the block, and a receive PHY macro (`rxphy_x4`,
 whose views are written here) sits at the south edge.
 
-![ulta_top, release 1.2 (run R3)](runs/r3_ulta_top.png)
+![ulta_top, release 2.0 (run R8)](runs/r8_ulta_top.png)
 
-*The routed top of release 1.2 (2,574 x 1,671 um), rendered from run R3's
+*The routed top of release 2.0 (2,574 x 1,671 um), rendered from run R8's
 GDS: four partitions, four capture SRAMs in the central column and the PHY
-(a black box, blank) at the south. Red marks the 56 cells that release 1.2
-rewired in metal: spare cells west of the central column and the REVISION
-ties and read data register in the west channel. Release 1.1's picture, with
-its ECO's new cells marked, is `runs/r2_ulta_top.png`.*
+(a black box, blank) at the south. The partition is `runs/r8_ulta_site.png`.
+Release 1.2's picture, with the cells of its metal ECO marked, is
+`runs/r3_ulta_top.png`.*
 
-## Release 2.0 (in progress)
+## Release 2.0
 
-Release 2.0 is a new build of release 1.2's function at both levels, for
-power and area, and reads 0x00000200 in `REVISION`. It is not released:
-the figures below come from working runs P4 (partition) and Q5 (top) in
-`runs/q5_release_2_0.rst`, not from a clean `make signoff`, and neither
-`make handoff` nor `signoff run --release` has run on it. Release 1.2
-stays the shipped release and the hand-off default. Run R6
-(`runs/r6_measure.rst`) rebuilt release 1.2 byte for byte and measured its
-power and cells before any change.
+**Release 2.0 is commit 848bcdb**, built and signed off by run R8
+(`runs/r8_release.rst`). It is a new build of release 1.2's function at
+both levels, for power and area, and reads 0x00000200 in `REVISION`. R8 was
+one `make signoff` in a clean checkout with an empty build folder (06:03
+to 07:53 UTC), then `make handoff`, whose check passes (both levels' Liberty within 0.003 ns of flat port timing at three corners in both modes), and
+`signoff run --release` at each level. `make signoff` fails (exit
+status 2) only because `make clock-spread` fails on the open target below. The commits after
+848bcdb change documents, run records, the pending list and one recipe line
+that lets the spare reach check run after a failed clock spread check.
 
-| Level | `signoff run` (working runs) |
-|---|---|
-| `ulta_site-release_2_0` | **SIGNOFF PASS**, 29 checks passed (P4) |
-| `ulta_top-release_2_0` | SIGNOFF OPEN, 30 passed, open: parasitics, the `tool:` row of every release (Q5) |
+| Level | `signoff run --record` | `signoff run --release` |
+|---|---|---|
+| `ulta_site-release_2_0` (partition) | **SIGNOFF PASS**, 29 checks passed | **SIGNOFF PASS**, 30 passed |
+| `ulta_top-release_2_0` (top) | SIGNOFF OPEN, 30 passed, open: parasitics | SIGNOFF FAIL, 31 passed, failed: parasitics |
 
-The clock tree took 44% of the top's own power and 36% of the partition's,
-every one of its cells an `sg13g2_buf_16`. Release 2.0 builds it from
-`sg13g2_buf_8` branches and `sg13g2_buf_4` leaves without dummy loads,
-and a balancing step after the tree aligns the top's clock gates,
-partition pins and far leaves. Tie cells are shared by up to eight loads,
-spare groups are placed before the tree with four flip-flops each, and the
-register file instantiates the `REVISION` ties so that the value can still
-change in metal (interface specification, section 5.5). The flow is
-`flow/release_2_0/`, its make rules `flow/release_2_0/release_2_0.mk`.
-Pictures of the working layouts are `runs/q5_ulta_top.png` and
-`runs/p4_ulta_site.png`.
+**The partition is signed off. The top is not**: sign-off leaves open only
+the parasitics `tool:` row of every release (section Release 1.0), but two
+of release 2.0's own targets stay open under the three-attempt rule, the
+flat clock spread and the top's global-routing overflow; both are rows of
+`signoff/pending` with their attempts.
 
-| Target | Release 1.2 (R6) | Release 2.0 (P4, Q5) | Goal |
+| Target | Release 1.2 (R6) | Release 2.0 (R8) | Goal |
 |---|---|---|---|
-| Top `power_mw` | 258.45 mW | 229.22 mW | 243.4 |
-| Digital power | 150.45 mW | 121.22 mW (-19.4%) | 135.4 |
-| Partition `power_mw` | 27.02 mW | 21.83 mW | |
-| Top's placed cells, spares aside | 23,332 | 21,197 (-9.1%) | 21,460 |
-| Partition's cell area, spares aside | 227,633 um2 | 213,299 um2 | 227,633 |
-| Setup, slow, top / partition | +0.022 / +0.307 ns | +0.277 / +0.297 ns | +0.10 |
-| Hold, fast, top / partition | +0.087 / +0.057 ns | +0.054 / +0.075 ns | +0.03 |
-| Flat, Liberty 0.1.3 / 0.1.4, setup | +0.022 / -0.079 ns | +0.277 / +0.008 ns | 0 |
-| `clk_core` spread, flat, slow | 0.521 ns | **0.464 ns** | 0.35 |
-| PHY clock pin against its port flops | +0.086 ns | **+0.154 ns** | 0.100 |
-| Global routing overflow, top / partition | 20 / 0 | **20** / 0 | 0 |
-| Spare fix of 50 gates and 10 flip-flops, top / partition | 824.2 / 288.3 um | **534.4** / 289.5 um | 300 |
+| Top `power_mw` | 258.45 mW | 230.92 mW | 243.4 |
+| Digital power (less the PHY's 108.0 mW) | 150.45 mW | 122.92 mW (-18.3%) | 135.4 |
+| Partition `power_mw` | 27.02 mW | 21.82 mW | |
+| Top's placed cells, spares aside | 23,332 | 21,376 (-8.4%) | 21,460 |
+| Partition's cell area, spares aside | 227,633 um2 | 213,266 um2 | 227,633 |
+| Setup, slow, top / partition | +0.022 / +0.307 ns | +0.385 / +0.286 ns | +0.10 |
+| Hold, fast, top / partition | +0.087 / +0.057 ns | +0.067 / +0.076 ns | +0.03 |
+| Flat, Liberty 0.1.3, setup / hold | +0.022 / +0.046 ns | +0.319 / +0.067 ns | 0 |
+| Flat, Liberty 0.1.4, setup / hold | -0.079 / +0.020 ns | +0.075 / +0.042 ns | 0 |
+| `clk_core` spread, flat, slow | 0.521 ns | **0.374 ns** (open) | 0.35 |
+| PHY clock pin against its port flip-flops | +0.086 ns | +0.013 ns | 0.100 |
+| Global routing overflow, top / partition | 20 / 0 | **20** (open) / 0 | 0 |
+| Spare fix of 50 gates and 10 flip-flops, top / partition | 824.2 / 288.3 um | 266.1 / 289.5 um | 300 |
+| Nearest spare group, top / partition | 130.9 / 108.7 um | 133.6 / 106.4 um | 150 |
 | Fewest spare flip-flops in a group | 0 | 4 | 2 |
 
-Open in release 2.0, with the attempts in the run record:
+Figures are from R8: sign-off's `report.json` of each level, `make
+measure` (cells), `make rel20-flat-report`, `make clock-spread` and `make
+rel20-spare-reach`; release 1.2's from run R6 and the records it cites.
+Both dies and the partition's core are release 1.2's (54% starting
+utilization at the first synthesis, with the scan flip-flops counted).
 
-- the flat `clk_core` spread, 0.464 ns against 0.35 ns: the partitions'
-  own spread is 0.258 ns, and the top's own flip-flops spread over 0.421
-  ns once routed, against 0.304 ns that the balancing step predicted with
-  placement parasitics;
-- the PHY's clock pin, 0.154 ns late against its port flip-flops, a
-  regression from release 1.2's 0.086 ns;
-- the top's 20 global-routing overflows at the PHY's north edge, where
-  the PHY's parallel pins stand at 2.88 um pitch in narrow pockets of its
-  obstruction; a grid origin, layer capacities and a region adjustment each
-  left them;
-- the top's spare fix reach, 534.4 um in the strip east of the PHY's halo;
-- the release run itself: one `make signoff` from a clean checkout, `make
-  handoff` with release 2.0's views and SPEF, and `signoff run --release`
-  at each level.
+What changed, each answering a line of run R6's measurement or a report
+(`runs/q5_release_2_0.rst`, `runs/r8_release.rst`; flow in
+`flow/release_2_0/`, each setting with its reason beside it):
 
-`make signoff` now builds and signs off release 2.0, with its project
-checks, the flat clock spread, the spare reach and the function checks of
-releases 1.0 to 1.2 (`make function-1x`). Release 1.2 is signed off alone
-by `make signoff-1.2`. CI (`make ci`) runs release 2.0's bench, coverage,
-mutants, four-state check and faults and its early placement; the older
-releases' function checks moved to `make function-1x`. CI (`.ci/run` in a
-clean clone with an empty HOME) passed at commit 315ac5c in 14.1 minutes;
-the later commits change only documents and run records.
+- The clock tree is `sg13g2_buf_8` branches and `sg13g2_buf_4` leaves
+  without dummy loads, where every tree cell was `sg13g2_buf_16`; the clock
+  network took 18.76 of the top's own 42.38 mW and 9.70 of the partition's
+  27.02 mW, and takes 10.55 of 35.60 mW and 4.46 of 21.82 mW.
+- At the top a balancing step after the tree aligns clock gates, partition
+  pins and far leaves; each repair round on the routed top resizes clock
+  drivers, the PHY's clock buffer and the partitions' clock taps on
+  sign-off's extraction; spare flip-flops far from their leaf's driver move
+  to a nearer leaf. In the partition, flip-flops that the tree builder hung
+  on branch nets move onto leaves (its spread 0.258 to 0.108 ns).
+- Tie cells are shared by up to eight loads in 60 um tiles (1,418 tie
+  cells held one `RESET_B` each at the top, 396 in each partition; now 281
+  and 78).
+- Spare groups are placed before the tree with four flip-flops each, at
+  75 um pitch along the north corridor, and with added groups wherever a
+  fix would reach beyond 280 um (specification, section 8.4).
+- The register file instantiates the `REVISION` ties, so that the value
+  can still change in metal (interface specification, section 5.5).
+- The repair rounds aim at 0.35 ns of setup slack, so that the kit's
+  Liberty 0.1.4, slower than the flow's 0.1.3, also closes.
+
+Open in release 2.0, each with its attempts in `signoff/pending` and the
+run record:
+
+- the flat `clk_core` spread, 0.374 ns against 0.35 ns: the working run Q6
+  reached 0.313 ns, the release runs R7 and R8 0.387 and 0.374 ns; routed
+  and extracted, subtrees and partition pins arrive up to 0.2 ns from the
+  placement estimate that the balancing step works on, and the repair
+  rounds' size steps move them by 0.03 to 0.06 ns;
+- the top's 20 global-routing overflows at the PHY's north edge, where the
+  PHY's parallel pins stand at 2.88 um pitch in narrow pockets of its
+  obstruction; four attempts left them, and detailed routing ends clean;
+- the parasitics `tool:` row, as in every release.
+
+Releases 1.2, 1.1 and 1.0 were rebuilt alongside from a clean checkout by
+`make signoff-1.2`, `signoff-1.1` and `signoff-1.0`: every database and
+view is byte-equal to run R5's, and the verdicts are those of their
+sections below (`runs/r8_release.rst`, section 6).
+
+`make signoff` builds and signs off release 2.0, with its project checks,
+the flat clock spread, the spare reach and the function checks of releases
+1.0 to 1.2 (`make function-1x`). `make handoff` gathers release 2.0 by
+default. CI (`make ci`) runs release 2.0's bench, coverage, mutants,
+four-state check and faults and its early placement; the older releases'
+function checks run in `make function-1x`, which `make signoff` calls.
 
 ## Release 1.2
 
@@ -106,7 +132,9 @@ release 1.1's routed top:
 - the partition is release 1.1's, unchanged.
 
 R5 was one `make signoff` in a clean checkout with an empty build folder
-(114 min, exit 0, with CI running alongside). It rebuilt releases 1.0 and
+(114 min, exit 0, with CI running alongside); that recipe is now `make
+signoff-1.2`, and `make handoff` takes release 1.2 by the variables under
+Use below. It rebuilt releases 1.0 and
 1.1, then ran the release 1.2 ECO, sign-off and the project checks. Then
 came `make handoff`, whose check passes, and `signoff run --release` at
 each level.
@@ -292,7 +320,39 @@ every run.
 
 ## Targets and results
 
-Figures of run R3 (release 1.2's layout, commit 8c97e2f; the partition is
+Release 2.0, figures of run R8 (commit 848bcdb), with sign-off's
+parasitics. Flat figures with the flow platform's Liberty (revision 0.1.3),
+which the flow and sign-off read, and in brackets with the kit's own
+(revision 0.1.4).
+
+| Target | Limit | Measured, release 2.0 | Run |
+|---|---|---|---|
+| Core clock, setup, slow corner with OCV | slack >= +0.10 ns | partition +0.286 ns; top +0.385 ns | R8 |
+| Hold, fast corner | slack >= +0.03 ns | partition +0.076 ns; top +0.067 ns | R8 |
+| AXI4-Lite clock, 61.44 MHz, and its crossings | slack >= 0 | every setup and hold item of both clocks passes; crossings pass | R8 |
+| PHY port, 5.29 ns each way, flat with parasitics | slack >= 0 | +1.731 ns from the PHY, +0.637 ns into it (slow) | R8, project checks |
+| Whole design flat, both levels, three corners, both modes | slack >= 0 | setup +0.319 ns (slow), hold +0.067 ns (fast) [0.1.4: +0.075, +0.042]; all six sessions pass with each revision | R8, `make rel20-flat-report` |
+| `clk_core` spread over all flip-flops, flat, slow | <= 0.35 ns | **0.374 ns** (open; top's own 0.368 ns, partition's own 0.109 ns) | R8, `make clock-spread` |
+| PHY clock pin against its interface flops | 100 ps | +13 ps (slow) | R8, `make clock-spread` |
+| Power at the workload | top <= 243.4 mW | 230.92 mW, digital 122.92 mW; partition 21.82 mW | R8 |
+| Top's placed cells, spares aside | <= 21,460 | 21,376 | R8, `make measure` |
+| Partition's cell area, spares aside | <= 227,633 um2 | 213,266 um2 | R8, `make measure` |
+| Global routing overflow | 0 at each level | **20** at the top (open), 0 in the partition | R8 |
+| Latency beyond the programmed delay | <= 23 cycles, fixed | 22 cycles, spread 0 | R8 bench |
+| Loop update overhead | <= 2,000 cycles | 1,280 cycles | R8 bench |
+| REVISION register | 0x00000200, read-only | read in the bench; `equiv` and `rtl` pass against release 2.0's RTL | R8 |
+| Spare cells: fewest flip-flops, nearest group, fix of 50 gates and 10 flip-flops | 2; 150 um; 300 um | 4 at both levels; 106.4 / 133.6 um; 289.5 / 266.1 um (partition / top) | R8, `make rel20-spare-reach` |
+| Partition starting utilisation, die areas | 54%; locked | release 1.2's core and dies | R8 |
+| Static IR drop, partition / top share | <= 1.0% / 2.0% | 0.112% / 0.983% | R8 |
+| VDDA drop and strap current density | <= 2.0%, DC limit | 0.106% at 70 mA, 0.875 mA/um (own check) | R8, VDDA check |
+| DRC, LVS, slew and capacitance | clean, none over | clean at both levels | R8 |
+| Antenna ratio, strict reading of the kit's deck | <= 200, up to 220 may stand | no gate over 200 (release 1.2: two at 201.3) | R8, strict antenna check |
+| Scan chains | <= 1,000 flip-flops | 13 chains at the top, the longest 755; all shift through; spare flip-flops off the chains | R8, scan shift |
+| Mutants caught | top 26 of 30, partition bars | top 26 of 30, control 19 of 20; partition 29 of 30, 19 of 20 | R8 |
+| Liberty views against flat port timing | within 0.05 ns | partition within 0.002 ns, top within 0.003 ns, at slow, typical and fast, functional and shift mode | R8, hand-off check |
+| Cells, partition / top's own (estimates 16,000 / 14,000) | estimate | 12,300 / 17,818 synthesized; 14,319 / 23,482 placed with 648 / 2,106 spare cells | R8 |
+
+Release 1.2, figures of run R3 (release 1.2's layout, commit 8c97e2f; the partition is
 release 1.1's), which run R5 (commit 3413765) rebuilt byte for byte with the
 same figures, unless another run is named; R2 figures are release 1.1's and R1
 figures release 1.0's, which the later ECOs did not change. Flat
@@ -338,11 +398,21 @@ the partition 877.44 x 782.46 um (specification, section 8.2).
 
 ## Open items
 
+- Release 2.0's flat `clk_core` spread: 0.374 ns against 0.35 ns (run R8);
+  four attempts in `signoff/pending` (`release_2_0.clock_spread`). The
+  working run Q6 met it at 0.313 ns, the release runs did not.
+- Release 2.0's global routing at the top: 20 overflows in the row along
+  the PHY's north edge, as in every release (`release_2_0.global_route_overflow`
+  in `signoff/pending`, four attempts in release 2.0); detailed routing ends
+  clean. The partition routes with none.
+- Release 2.0's flow balances the clock on placement parasitics and then
+  corrects only by cell sizes on the routed top; routed arrivals moved up to
+  0.2 ns from the estimate (run R7), which is what leaves the spread open.
 - Top parasitics: the eight serial lane nets carry no wire, since each port
   lies on its PHY pin at the die edge, and sign-off's parasitics check
   counts them as unannotated. This stands as a limit of the command (a
-  `tool:` row), tried again with signoff 1.6d in R1, R2, R3 and R5 and once
-  more on R3's databases after R3, with the same result; `make
+  `tool:` row), tried again with signoff 1.6d in R1, R2, R3, R5, R6, R7 and
+  R8 and once more on R3's databases after R3, with the same result; `make
   phy-keepout` checks instead that each port overlaps its PHY pin. It was
   the only reason release 1.1's top was not signed off; release 1.2's top
   is open on one more `tool:` row, `cells_added` (section Release 1.2).
@@ -472,7 +542,7 @@ Other targets:
 | `make rel20-bench`, `rel20-coverage`, `rel20-mutants`, `rel20-xcheck`, `rel20-faults`, `rel20-early` | release 2.0's function checks and early checks (CI) |
 | `make clock-spread` | flat `clk_core` arrival over all flip-flops of both levels at the slow corner, against 0.35 ns, and the PHY clock pin against its port flip-flops; a partition whose register tree starts at a delay cell must fail |
 | `make rel20-spare-reach` | spare groups of both levels: fewest flip-flops, nearest group and the reach of a fix of 50 gates and 10 flip-flops; a fix of 200 flip-flops must fail |
-| `make measure` | cells by kind and sign-off's power by group and unit of one release's layouts (release 1.2's by default); an unplaced database and a cut instance list must fail |
+| `make measure` | cells by kind and sign-off's power by group and unit of one release's layouts (release 1.2's by default; release 2.0's by the `MEASURE_*` variables, `runs/r8_release.rst`); an unplaced database and a cut instance list must fail |
 | `make function-1x` | bench, coverage, mutants, four-state checks, faults and early placement of releases 1.0, 1.1 and 1.2 |
 | `make signoff-1.2` | releases 1.0 and 1.1 from the sources, release 1.2's metal ECO, `signoff --record` on release 1.1's partition and release 1.2's top, and the project checks on release 1.2 |
 | `make signoff-1.1` | release 1.1 alone, signed off with its own configurations |
@@ -484,22 +554,35 @@ Other targets:
 | `make bench`, `coverage`, `site-mutants`, `top-mutants` | testbenches, coverage and mutants under `signoff`, release 1.0 |
 | `make eco-bench`, `eco-coverage`, `eco-mutants` | the same for the top of release 1.1 |
 | `make eco-revision-faults` | four REVISION faults in copies of release 1.1's register file, on each of which the release 1.1 bench must fail |
-| `make handoff`, `handoff-check` | GDS, abstract LEF, Liberty per corner and mode, netlist, SPEF per corner and SDC per mode of release 1.2's top and release 1.1's partition, with the PHY's views, into `build/handoff/`; then every view read back and both levels' Liberty held to their flat port timing at slow, typical and fast in functional and shift mode |
+| `make handoff`, `handoff-check` | GDS, abstract LEF, Liberty per corner and mode, netlist, SPEF per corner and SDC per mode of release 2.0 at both levels (older releases by the variables of the integration notes, section 1.1), with the PHY's views and the partition budgets, into `build/handoff/`; then every view read back and both levels' Liberty held to their flat port timing at slow, typical and fast in functional and shift mode |
+| `make rel20-flat-report` | `make flat-report` on release 2.0's layouts and sign-off folders, with the kit's Liberty 0.1.4 and then the flow's 0.1.3; both must pass |
 | `make flat-report` | flat timing of both levels at slow, typical and fast, each corner and mode in a session of its own, with sign-off's parasitics; `FLAT_CELL_LIB_DIR` picks the standard-cell Liberty (default: the kit's revision 0.1.4); all six sessions run, and the target fails after them if one failed |
 
-To rebuild release 1.2 from committed files alone, from a clean checkout
-with an empty `build/` (times of run R3; run R6 took 116 minutes on the
-present machine):
+To rebuild release 2.0 from committed files alone, from a clean checkout
+with an empty `build/` (as run R8 did):
+
+    make signoff      # release 2.0 at both levels, sign-off of each, project checks, clock spread, spare reach, function-1x
+    make handoff      # hand-off views of both modes and their check
+    make rel20-flat-report
+    signoff run signoff/ulta_site_2_0.toml --release --out build/signoff/release_site_2_0
+    signoff run signoff/ulta_top_2_0.toml --release --out build/signoff/release_top_2_0
+
+To rebuild release 1.2 (times of run R3; runs R6 and R8's companion
+rebuild took 116 and 115 minutes on the present machine):
 
     make signoff-1.2  # releases 1.0 and 1.1, the metal ECO, sign-off of each level, project checks (92 min)
-    make handoff      # hand-off views of both modes and their check (11 min)
+    make handoff HANDOFF_SITE_RESULTS=build/ulta_site/results/ihp-sg13g2/ulta_site/release_1_1 \
+      HANDOFF_SITE_VIEWS=build/ulta_site/views_1_1 HANDOFF_SITE_CONFIG=signoff/ulta_site_eco.toml \
+      HANDOFF_TOP_VARIANT=release_1_2 HANDOFF_TOP_CONFIG=signoff/ulta_top_1_2.toml \
+      HANDOFF_BUILD="phy-views site-gds site-views top-eco-gds eco-site-gds eco-site-views eco-top-gds rel12-top-gds" \
+      HANDOFF_SITE_ORFS='$(SITE_ORFS)' HANDOFF_TOP_ORFS='$(TOP_ORFS)'
     signoff run signoff/ulta_site_eco.toml --release --out build/signoff/ulta_site_release
     signoff run signoff/ulta_top_1_2.toml --release --out build/signoff/ulta_top_release
 
 Release 1.1 alone is signed off by `make signoff-1.1` and release 1.0 by
-`make signoff-1.0` on the same build; `make handoff` takes
-`HANDOFF_TOP_VARIANT=release_1_1 HANDOFF_TOP_CONFIG=signoff/ulta_top_eco.toml
-HANDOFF_TOP_BUILD=eco-top-gds` for release 1.1's top.
+`make signoff-1.0` on the same build; `make handoff` takes release 1.2's
+settings with `HANDOFF_TOP_VARIANT=release_1_1 HANDOFF_TOP_CONFIG=signoff/ulta_top_eco.toml`
+and `eco-top-gds` last in `HANDOFF_BUILD` for release 1.1's top.
 
 Release 1.0 is rebuilt by the same `make signoff`, whose first stages give
 its databases byte for byte as in R1 (the partition's `base` and the top's
