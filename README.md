@@ -115,6 +115,8 @@ the flat clock spread, the spare reach and the function checks of releases
 default. CI (`make ci`) runs release 2.0's bench, coverage, mutants,
 four-state check and faults and its early placement; the older releases'
 function checks run in `make function-1x`, which `make signoff` calls.
+CI (`.ci/run` in a clean clone with an empty HOME) passed at commit 7d2f79e
+in 12.3 minutes; the later commit changes only this line.
 
 ## Release 1.2
 
