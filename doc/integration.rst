@@ -530,12 +530,12 @@ The resets have no required order. Either can be asserted and released
 alone, and the outcome of a reset of one domain is given in the interface
 specification, section 4.3. At power-up both resets are held low until both
 clocks have run for 16 cycles of their own, and they can then be released
-in either order. The AXI ready outputs stay 0 until both domains are out of
-reset and the crossing is idle. After ``rst_n`` is released, the core end of
-the crossing is ready at the twelfth rising edge of ``clk_core`` counted from
-the first at which ``rst_n`` is sampled high. A waiting transfer then sees its
-ready output rise at the fourth or fifth rising edge of ``clk_axi`` after
-that edge.
+in either order. The AXI ready outputs then stay 0 until both domains are out
+of reset and the crossing is idle. After ``rst_n`` is released, the core end
+of the crossing is ready at the twelfth rising edge of ``clk_core`` counted
+from the first at which ``rst_n`` is sampled high. A waiting transfer then
+sees its ready output rise after the fourth or fifth rising edge of
+``clk_axi`` after that edge, and is accepted at the next one.
 
 In scan mode (``scan_mode`` at 1) both reset ports reach the registers
 directly, bypassing the synchronizers. Both must therefore be held high

@@ -151,14 +151,16 @@ cycle of an idle slave, the write is accepted first. Address bits 1:0 are
 ignored. Byte strobes select the bytes written.
 
 Each accepted transfer crosses to ``clk_core``, where the register file
-performs it in one cycle, and its response returns to ``clk_axi``. A read
-and a write accepted at the same ``clk_axi`` edge are performed in the same
-``clk_core`` cycle. The response is OKAY for a mapped address and SLVERR for
-an unmapped one, whose read data is 0 and whose write has no effect. Writes
-to read-only registers and fields are ignored with OKAY.
+performs it in one cycle, and its response returns to ``clk_axi``. The
+response is OKAY for a mapped address and SLVERR for an unmapped one, whose
+read data is 0 and whose write has no effect. Writes to read-only registers
+and fields are ignored with OKAY.
 
-The ready outputs stay 0 while either domain is in reset, and until the
-crossing is idle again after a reset of either domain.
+The ready outputs stay 0 while ``s_axi_aresetn`` is low, and until the
+crossing is idle again after it rises. After ``rst_n`` falls they can still
+be 1 at the first three rising edges of ``clk_axi``, and a transfer accepted
+there is answered with SLVERR (read data 0) and has no effect; from then on
+they stay 0 until the core is out of reset and the crossing is idle.
 
 4.2 Registers meeting a request
 -------------------------------
@@ -189,22 +191,21 @@ at all; it is never partial. A read has no effect. No response is given, since
 the master is in reset too. The register file keeps its contents.
 
 A reset of ``clk_core`` alone (``rst_n``) returns every register to its reset
-value. A transfer in flight is answered with SLVERR (read data 0) once the
-reset has reached the ``clk_axi`` side, and has no effect beyond the reset.
-The ready outputs then stay 0 until the core is out of reset and the crossing
-is idle.
+value. A transfer in flight is answered with SLVERR (read data 0), or with
+OKAY if the register file performed it and its acknowledge reached the slave
+before the reset did, and has no effect beyond the reset.
 
 A transfer presented in the first cycle after either reset ends is accepted
 once the ready outputs rise and completes normally. After a core reset, the
 core end of the crossing is ready at the twelfth rising edge of ``clk_core``,
 counted from the first one at which ``rst_n`` is sampled high. A transfer
-that is waiting then sees its ready output rise at the fourth or fifth rising
-edge of ``clk_axi`` after that edge, never earlier, provided that the AXI
-domain is out of reset and no response is waiting. Each reset must stay
-asserted for at least 16 cycles of its own clock. A shorter ``rst_n`` pulse
-can end before the ``clk_axi`` side sees it; a transfer presented just after
-it may then be answered with SLVERR and have no effect, and a retry
-completes.
+that is waiting then sees its ready output rise after the fourth or fifth
+rising edge of ``clk_axi`` after that edge, never earlier, and is accepted at
+the next one, provided that the AXI domain is out of reset and no response is
+waiting. Each reset must stay asserted for at least 16 cycles of its own
+clock. A shorter ``rst_n`` pulse can end before the ``clk_axi`` side sees it;
+a transfer presented just after it may then be answered with SLVERR and have
+no effect, and a retry completes.
 
 5. Registers
 ============
@@ -213,7 +214,7 @@ completes.
 -------
 
 Addresses are byte offsets. Reset values are in hexadecimal. Unlisted
-addresses are unmapped.
+addresses are unmapped. Bits that no field names read 0 and ignore writes.
 
 =======  ===============  ====  ==========  ========================================
 Offset   Name             Type  Reset       Description
@@ -221,7 +222,7 @@ Offset   Name             Type  Reset       Description
 0x000    ID               RO    554C5441    block identifier
 0x004    SITE_ENABLE      RW    00000000    bits 3:0 enable sites 3 to 0
 0x008    PHY_CTRL         RW    00000000    bits 19:0 drive the PHY's ctl[19:0]
-0x00C    REVISION         RO    00000102    release number, see 5.5
+0x00C    REVISION         RO    00000200    release number, see 5.5
 0x010    TL_LOAD          RW    00000000    timeline value to load
 0x014    TL_CTRL          RW    00000000    bit 0 LOAD, bit 1 LOADED (RO)
 0x018    TL_NOW           RO    00000000    timeline value at the read
@@ -239,9 +240,11 @@ Offset   Name             Type  Reset       Description
 
 Writing 1 to ``TL_CTRL.LOAD`` arms a load of ``TL_LOAD``, and writing 0 has
 no effect. The load takes the value that ``TL_LOAD`` holds when it is
-scheduled, so a write to ``TL_LOAD`` while armed changes the value loaded. ``LOAD`` reads 1
-until the load is scheduled, one period before the tick that shows the loaded
-value (design specification 6.2). ``LOADED`` is set by the first load and cleared only by a core reset.
+scheduled, so a write to ``TL_LOAD`` while armed changes the value loaded.
+``LOAD`` reads 1 while the load is armed, and reads 0 from the tick one period
+before the tick that shows the loaded value (design specification 6.2).
+``LOADED`` is set when the first load is scheduled, in the cycle in which
+``LOAD`` reads 0, and is cleared only by a core reset.
 ``TL_NOW`` returns the timeline value in the cycle in which the read is
 performed in the core domain.
 
@@ -290,12 +293,11 @@ takes it at its next read.
 ``OFFSET`` holds in bits 20:0 the measured offset in units of 2^-16 sample
 (signed, sign-extended through bit 27), bit 28 edge, bit 29 weak, bit 30
 zeroed and bit 31 held (the update left the delay equal to what it was, for
-example at a flagged peak or a gain of 0). ``OFFSET``,
-``PEAK`` and ``CAPTURE_TL`` are written together at each update. Site 0's
-``OFFSET`` and ``PEAK`` read 0.
+example at a flagged peak or a gain of 0 with ``DELAY`` inside ``LIMITS``).
+``OFFSET``, ``PEAK`` and ``CAPTURE_TL`` are written together at each update.
+Site 0's ``OFFSET`` and ``PEAK`` read 0.
 
 ``STATUS`` holds the lock state of the site's lane in the following bits.
-Bits 31:2 read 0.
 
 =====  =========  =====  ============================================================
 Bit    Field      Reset  Description
@@ -322,11 +324,11 @@ reads. Release 1.1 and earlier read bit 1 as 0.
 ------------
 
 ``REVISION`` holds the release of the design, with the major number in bits
-15:8 and the minor number in bits 7:0. Bits 31:16 read 0. Release 1.1 reads
-0x00000101, release 1.2 reads 0x00000102 and release 2.0 reads 0x00000200. A write is answered with OKAY
-and ignored, as for ``ID``. Release 1.0 has no ``REVISION`` register and
-answers a read or write of 0x00C with SLVERR (read data 0), which software
-can take as release 1.0.
+15:8 and the minor number in bits 7:0. Release 1.1 reads 0x00000101, release
+1.2 reads 0x00000102 and release 2.0 reads 0x00000200. A write is answered
+with OKAY and ignored, as for ``ID``. Release 1.0 has no ``REVISION``
+register and answers a read or write of 0x00C with SLVERR (read data 0),
+which software can take as release 1.0.
 
 The value is not held in flip-flops. Each of bits 15:0 comes from a tie cell
 of its own placed beside the read data register, and a tie cell of the other

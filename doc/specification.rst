@@ -238,10 +238,10 @@ is abandoned, and the deframer unlocks, when any of the following occurs:
 - while locked, a timestamp that is not the previous frame's timestamp plus 32;
 - while locked, no start word in the cycle 128 cycles after the previous one.
 
-While locked, the deframer looks for a start word only in that cycle and
-ignores the idle words between frames. A frame whose CRC passes locks the
-deframer and becomes the reference for the
-next timestamp. A frame whose CRC fails unlocks it. Every frame that started
+A start word that abandons a frame starts a new one. While locked, the
+deframer looks for a start word only in that cycle and ignores the idle words
+between frames. A frame whose CRC passes locks the deframer and becomes the
+reference for the next timestamp. A frame whose CRC fails unlocks it. Every frame that started
 and did not pass its CRC, including an abandoned one, counts one CRC error.
 While its reset is asserted a partition ignores lane words. Its own reset
 synchronizer adds two cycles: the first lane word it takes is the one at its
@@ -406,10 +406,10 @@ one. The tick of value *v* is written *t*\ (*v*).
 
 Software loads the timeline through ``TL_LOAD`` and ``TL_CTRL``. An armed
 load takes effect at the next tick whose value would be a multiple of 256
-and which comes at least five cycles after the load was armed: that tick
-shows ``TL_LOAD`` instead, and the timeline counts on from it. The
-phase is never changed by a load. The first load marks the timeline as
-loaded; until then the loop filter holds every delay.
+and which comes at least five cycles after the first cycle in which ``LOAD``
+reads 1: that tick shows ``TL_LOAD`` instead, and the timeline counts on from
+it. The phase is never changed by a load. The first load marks the timeline
+as loaded; until then every loop step is 0 (section 7.5).
 
 The partitions receive, with each tick, the value of the next tick, so a load
 reaches the read side in time and the bus words follow the loaded value from
@@ -425,8 +425,9 @@ The top pairs each site's I and Q and registers the bus at the north pins.
 the bus in cycle *t*\ (*v*) + 13 and the antenna-1 word in cycle
 *t*\ (*v*) + 15, each with ``sb_valid`` = 1 and ``sb_ant`` set to the antenna;
 ``sb_valid`` is 0 in the other cycles. ``sb_frame`` is set with both words when
-*v* is a multiple of 32. After a core reset the words of timeline values
-below 4 may be missing; from 4 on every word is present.
+*v* is a multiple of 32. While ``rst_n`` is low ``sb_valid`` is 0, and words
+not yet on the bus when it falls are dropped. After a core reset the words of
+timeline values below 4 may be missing; from 4 on every word is present.
 
 The latency beyond the programmed delay has two constant parts.
 
@@ -460,8 +461,9 @@ antenna-0 bus words of 256 consecutive timeline values *C* to *C* + 255 of
 all four sites into the four capture SRAMs (address *v* - *C*, data
 {Q, I}), in 1,024 cycles. *C* is a multiple of 256. The first capture starts
 at the first multiple of 256 whose tick comes at least 8 cycles after the
-enable reaches the core domain. Each later capture starts at the first
-multiple of 256 whose tick comes at least 8 cycles after the previous update.
+first cycle in which ``LOOP_CTRL`` holds ``ENABLE``. Each later capture starts
+at the first multiple of 256 whose tick comes at least 8 cycles after the
+previous update.
 A site's capture is marked zeroed when any of its 256 words carried the zero
 flag. A due antenna-0 word that is missing from the bus marks all four
 captures zeroed. ``LOOP_STATUS.BUSY`` is 1 from the cycle after the capture's
@@ -531,14 +533,14 @@ the magnitude is
 
 as a 27-bit unsigned value. The peak lag *p* is the lag of the largest
 magnitude, the lowest lag on a tie. *S* is the sum of all 33 magnitudes. The
-peak is flagged, and the site's delay held, in any of these cases:
+peak is flagged, and its step is 0, in any of these cases:
 
 - edge: *p* is -16 or +16;
 - weak: 528 · mag(*p*) < ``THRESH`` · *S*, with ``THRESH`` an 8-bit value
   with four fractional bits (the peak is below ``THRESH``/16 times the mean);
 - zeroed: the capture of site 0 or of site *k* was marked zeroed.
 
-Otherwise, with *m*\ :sub:`-`, *m*\ :sub:`0`, *m*\ :sub:`+` the magnitudes at
+With *m*\ :sub:`-`, *m*\ :sub:`0`, *m*\ :sub:`+` the magnitudes at
 *p* - 1, *p*, *p* + 1, *num* = *m*\ :sub:`+` - *m*\ :sub:`-` and
 *den* = 2·\ *m*\ :sub:`0` - *m*\ :sub:`-` - *m*\ :sub:`+`, the parabola's
 vertex lies at
@@ -546,8 +548,9 @@ vertex lies at
   delta = sign(*num*) · floor(\|*num*\| · 32768 / *den*), or 0 when *den* is 0
 
 in units of 2^-16 sample, and the measured offset is
-*offset* = *p* · 65536 + delta (21-bit signed). At an edge, delta is 0, and
-the offset of +16, which 21 bits cannot hold, saturates to 0x0FFFFF.
+*offset* = *p* · 65536 + delta (21-bit signed). The offset is computed for
+every peak; at an edge delta is 0. The offset of +16, which 21 bits cannot
+hold, saturates to 0x0FFFFF.
 
 7.5 Loop filter
 ---------------
@@ -567,7 +570,7 @@ peak, or a timeline that has not been loaded, gives step = 0. When the
 fraction wraps, *D* changes by one and the read pointer slips by one sample
 (section 5.1). Site 0 is the reference and keeps its programmed delay. The
 acquisition range is therefore ±15 samples: an offset of 16 or more lands on
-the edge lag and is held.
+the edge lag and gives a step of 0.
 
 A software write to a site's ``DELAY`` register that the register file
 takes in the cycle of an update, or in the three cycles before it, wins, and
