@@ -43,6 +43,7 @@
       "+test=overwrite",
       "+test=framing",
       "+test=disabled",
+      "+test=enable",
       "+test=reset",
       "+test=ahead"
     ]

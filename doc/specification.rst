@@ -318,13 +318,12 @@ The delay of site *k* is *τ* = *D* + *F*/65536 sample periods, with a 9-bit
 integer *D* and a 16-bit fraction *F* (``cfg_delay``, ``cfg_frac``). For the
 output of timeline value *v* the read side uses *m* = *v* - *D* and a window
 of four samples per antenna, *W* = [*x*\ (*m*\ +1), *x*\ (*m*), *x*\ (*m*\ -1),
-*x*\ (*m*\ -2)]. The read side samples *D* and *F* together once per sample
-period, at the read for *v*, and carries *F* with the window to the
-interpolator. At the top, a ``DELAY`` value that the register file holds in
-cycle *x* applies to every timeline value *v* with *t*\ (*v*) ≥ *x* + 4.
-A change of ``SITE_ENABLE`` applies from the fifth timeline value after the
-register file holds it; the words of the four values before may follow
-either setting.
+*x*\ (*m*\ -2)]. The read side samples *D*, *F* and the site's enable
+together once per sample period, at the read for *v*, and carries *F* and the
+enable with the window to the interpolator. At the top, a ``DELAY`` or
+``SITE_ENABLE`` value that the register file holds in cycle *x* applies to
+every timeline value *v* with *t*\ (*v*) ≥ *x* + 4, and to all four words of
+each.
 
 Each sample is read once and then moves along the window. With *m'* the
 previous period's value:
@@ -373,8 +372,9 @@ y = (z0 << 3) + (p1 >>> 13)                                 3 fractional bits
 out = y saturated to [-32768, 32767]                        16-bit output
 ==========================================================  ==========================
 
-With *F* = 0 the output is *z*\ :sub:`0` << 3 exactly. A disabled site's
-Farrow pipeline is clock-gated and its outputs are 0 with the zero flag set.
+With *F* = 0 the output is *z*\ :sub:`0` << 3 exactly. The words of a
+value read while the site is disabled are 0 with the zero flag set. The
+Farrow pipeline is clock-gated while it holds no word of an enabled value.
 
 5.3 Partition output
 --------------------
