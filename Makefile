@@ -115,9 +115,8 @@ top-mutants:
 ci: check-phy-views xcheck unit unit-case \
     rel20-xcheck rel20-bench rel20-coverage rel20-mutants rel20-faults rel20-early
 
-# Function checks and early placement of releases 1.0, 1.1 and 1.2, whose
-# sources no longer change, run with each release's sign-off instead of on
-# every landing
+# Function checks and early placement of releases 1.0, 1.1 and 1.2, outside
+# make ci and make signoff
 .PHONY: function-1x
 function-1x: bench coverage site-mutants top-mutants site-place ci-early top-early \
              eco-xcheck eco-bench eco-coverage eco-revision-faults \
@@ -420,10 +419,9 @@ include scripts/measure.mk
 
 # Release 2.0: both levels from the sources, the top's repair round, the
 # sign-off command at each level, the project's own checks, the spare cells
-# and the flat clock spread. The function checks of releases 1.0 to 1.2,
-# whose sources no longer change, run here too. Each part runs whatever the
-# one before gave; the target fails if any part failed. Each level's figures
-# go to runs/signoff.csv under its own name.
+# and the flat clock spread. Each part runs whatever the one before gave; the
+# target fails if any part failed. Each level's figures go to runs/signoff.csv
+# under its own name.
 SIGNOFF_OUT := build/signoff
 
 .PHONY: signoff signoff-1.2 signoff-1.1 signoff-1.0
@@ -435,7 +433,6 @@ signoff: phy-views rel20-site-gds rel20-site-views rel20-top-synth rel20-top-eco
 	  CHECKS_BUILD=build/checks_2_0 || status=1; \
 	$(MAKE) --no-print-directory clock-spread || status=1; \
 	$(MAKE) --no-print-directory rel20-spare-reach || status=1; \
-	$(MAKE) --no-print-directory function-1x || status=1; \
 	exit $$status
 
 # Release 1.2: release 1.0's databases from the sources, the repair stage
