@@ -85,6 +85,85 @@ proc flow_setting {file name} {
   return $value
 }
 
+# Wire shapes of a net as {layer xMin yMin xMax yMax}: a segment at its
+# layer's width, a via under its upper layer, and a patch as its anchor
+# point alone, since the decoder gives a patch's offsets only through
+# references, which Tcl can't pass
+proc wire_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set width  0
+  set points {}
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                         $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set width  [[$decoder getLayer] getWidth]
+      set points {}
+    } elseif {$opcode == $::odb::dbWireDecoder_RULE} {
+      set width [expr {max($width, [[$decoder getRule] getWidth])}]
+    } elseif {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [expr {$opcode == $::odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      if {[llength $points]} {
+        lassign [lindex $points end] x0 y0
+        lassign $point x1 y1
+        set half [expr {$width / 2}]
+        lappend shapes [list [[$decoder getLayer] getName] \
+          [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] \
+          [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}]]
+      }
+      lappend points $point
+    } elseif {$opcode == $::odb::dbWireDecoder_VIA || $opcode == $::odb::dbWireDecoder_TECH_VIA} {
+      set via [expr {$opcode == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      set box [$via getBBox]
+      lassign [lindex $points end] x y
+      lappend shapes [list [[$via getTopLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      set width [[$decoder getLayer] getWidth]
+    } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+      lassign [lindex $points end] x y
+      lappend shapes [list [[$decoder getLayer] getName] $x $y $x $y]
+    }
+  }
+  return $shapes
+}
+
+# Signal nets with a wire on one of the layers given, and the count of
+# routed signal nets
+proc nets_on_layers {block layers} {
+  set routed 0
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    incr routed
+    foreach shape [wire_shapes $net] {
+      if {[lindex $shape 0] in $layers} {
+        lappend found [$net getName]
+        break
+      }
+    }
+  }
+  return [list $routed $found]
+}
+
+# Offending nets among the routed ones, with the first of them
+proc wire_note {found routed} {
+  if {$routed == 0} {
+    return "no signal net routed yet"
+  }
+  set note "[llength $found] of $routed routed signal nets"
+  if {[llength $found]} {
+    append note ": [lindex $found 0]"
+  }
+  return $note
+}
+
 # The cell or port that continues a scan chain from a net: a scan input
 # (SCD), reached directly or through buffers, or the chain's scan-out port.
 proc chain_next {net port} {
@@ -239,22 +318,50 @@ foreach inst [$block getInsts] {
   }
 }
 check [expr {[llength $intruders] == 0}] "no cell within 30 um of u_phy ([llength $intruders] found[expr {[llength $intruders] ? ": [lindex $intruders 0]" : ""}])"
+
+# Signal wires over the PHY
+# A wire may enter the PHY's outline only where it lands on the PHY's own
+# pin of its net. Half a micron around the pin covers the via enclosure.
+set access [ord::microns_to_dbu 0.5]
+set routed 0
 set over {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
-  set shape   [odb::dbShape]
-  set decoder [odb::dbWireShapeItr]
-  $decoder begin [$net getWire]
-  while {[$decoder next $shape]} {
-    if {[$shape xMax] > $phy_left && [$shape xMin] < $phy_right && [$shape yMax] > $phy_bottom && [$shape yMin] < $phy_top} {
-      lappend over [$net getName]
+  incr routed
+  set landings {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $phy} {
+      lassign [box_of $iterm] left bottom right top
+      lappend landings [list [expr {$left - $access}] [expr {$bottom - $access}] \
+                             [expr {$right + $access}] [expr {$top + $access}]]
+    }
+  }
+  foreach shape [wire_shapes $net] {
+    lassign $shape layer left bottom right top
+    if {$right <= $phy_left || $left >= $phy_right || $top <= $phy_bottom || $bottom >= $phy_top} {
+      continue
+    }
+    set left   [expr {max($left, $phy_left)}]
+    set bottom [expr {max($bottom, $phy_bottom)}]
+    set right  [expr {min($right, $phy_right)}]
+    set top    [expr {min($top, $phy_top)}]
+    set landed 0
+    foreach landing $landings {
+      lassign $landing pin_left pin_bottom pin_right pin_top
+      if {$left >= $pin_left && $bottom >= $pin_bottom && $right <= $pin_right && $top <= $pin_top} {
+        set landed 1
+      }
+    }
+    if {!$landed} {
+      lappend over "[$net getName] $layer"
       break
     }
   }
 }
-check [expr {[llength $over] == 0}] "no signal wire over u_phy ([llength $over] nets)"
+check [expr {[llength $over] == 0}] \
+  "no signal wire over u_phy off its own pins ([wire_note $over $routed])"
 
 # PHY interface fence
 # Every cell of u_phy_if inside the band 30 to about 130 um north of the PHY.
@@ -343,22 +450,8 @@ dict for {rule names} $sides {
 # Routing layers
 set top_layer [flow_setting flow/ulta_top/config.mk MAX_ROUTING_LAYER]
 check [expr {$top_layer eq "TopMetal1"}] "top routes signals up to TopMetal1 ($top_layer)"
-set high {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set shape   [odb::dbShape]
-  set decoder [odb::dbWireShapeItr]
-  $decoder begin [$net getWire]
-  while {[$decoder next $shape]} {
-    if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal2"} {
-      lappend high [$net getName]
-      break
-    }
-  }
-}
-check [expr {[llength $high] == 0}] "no top signal wire on TopMetal2 ([llength $high] nets)"
+lassign [nets_on_layers $block TopMetal2] routed high
+check [expr {[llength $high] == 0}] "no top signal wire on TopMetal2 ([wire_note $high $routed])"
 
 # Utilisation
 set core_area [expr {double([$core dx]) * [$core dy]}]

@@ -199,7 +199,8 @@ top-check-route: $(TOP_RESULTS)/6_final.odb
 	  openroad -no_init -exit -threads $(TOP_THREADS) scripts/check_floorplan.tcl
 
 # The damaged floorplan must fail, on its unmirrored partition, its wide
-# channel, its cell in the PHY halo and its bus pin on the west edge
+# channel, its cell in the PHY halo, its bus pin on the west edge and its
+# TopMetal2 wire across the PHY. Its wire that lands on a PHY pin must pass.
 TOP_DAMAGED := $(TOP_ROOT)/tests/cases/top_floorplan_damaged
 top-check-case:
 	@mkdir -p $(TOP_BUILD)
@@ -213,3 +214,6 @@ top-check-case:
 	grep -q "FAIL  left channel 79.98 um, at most 50" $(TOP_BUILD)/check_damaged.log
 	grep -q "FAIL  no cell within 30 um of u_phy (1 found" $(TOP_BUILD)/check_damaged.log
 	grep -q "sb_data\[5\]" $(TOP_BUILD)/check_damaged.log
+	grep -q "FAIL  no signal wire over u_phy off its own pins (1 of 2 routed signal nets: sb_valid TopMetal2)" \
+	  $(TOP_BUILD)/check_damaged.log
+	grep -q "FAIL  no top signal wire on TopMetal2 (1 of 2 routed signal nets: sb_valid)" $(TOP_BUILD)/check_damaged.log
