@@ -3,8 +3,9 @@
 # ============================================================================
 
 # Run from the project's root: openroad -no_init -exit scripts/check_floorplan.tcl
-# TOP_ODB, or TOP_DEF with TOP_LEFS, names the placed top; SITE_ODB and
-# SITE_FLOORPLAN_ODB the partition. Any failed item makes the exit status 1.
+# FLOORPLAN_LEVELS is both (the default), partition or top. The targets of
+# scripts/floorplan.mk hand in the databases and the flow's own settings. A
+# missing database or setting fails, as does any failed item.
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -13,10 +14,11 @@ proc setting {name default} {
   return $default
 }
 
-set top_results  build/ulta_top/results/ihp-sg13g2/ulta_top/base
-set site_results build/ulta_site/results/ihp-sg13g2/ulta_site/base
-set top_odb      [setting TOP_ODB $top_results/3_place.odb]
-set site_odb     [setting SITE_ODB $site_results/3_place.odb]
+set top_results  build/ulta_top/results/ihp-sg13g2/ulta_top
+set site_results build/ulta_site/results/ihp-sg13g2/ulta_site/release_2_0
+set levels       [setting FLOORPLAN_LEVELS both]
+set top_odb      [setting TOP_ODB $top_results/release_2_0_eco2/6_final.odb]
+set site_odb     [setting SITE_ODB $site_results/6_final.odb]
 set site_start   [setting SITE_FLOORPLAN_ODB $site_results/2_floorplan.odb]
 set failures 0
 
@@ -29,8 +31,13 @@ proc check {ok message} {
   }
 }
 
-proc um {dbu} {
-  return [format %.2f [ord::dbu_to_microns $dbu]]
+# Microns to database units and back, at the units of the first database read
+proc dbu {microns} {
+  return [expr {round($microns * $::dbu)}]
+}
+
+proc um {value} {
+  return [format %.2f [expr {double($value) / $::dbu}]]
 }
 
 proc box_of {object} {
@@ -74,15 +81,12 @@ proc macro_area {block} {
   return $area
 }
 
-# Flow setting from a config.mk
-proc flow_setting {file name} {
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  if {![regexp -line "^export +$name +\\??= *(\\S+)" $text -> value]} {
-    return ""
+# A flow setting handed in by the make target, which fails its item when missing
+proc flow_setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    return "not given"
   }
-  return $value
+  return $::env($name)
 }
 
 # Wire shapes of a net as {layer xMin yMin xMax yMax}: a segment at its
@@ -220,29 +224,132 @@ proc partition_entry {net} {
   return ""
 }
 
-# Flip-flops on the chain from port_in to port_out, or an error text
-proc chain_length {block port_in port_out} {
+# Flip-flops on the chain from port_in to port_out, in order. It is an
+# error when the chain forks, breaks or misses its port.
+proc chain_flops {block port_in port_out} {
   set net [[$block findBTerm $port_in] getNet]
-  set count 0
+  set flops {}
   while {1} {
     set next [chain_next $net $port_out]
     if {[llength $next] != 1} {
-      return "[llength $next] successors after $count flip-flops"
+      error "[llength $next] successors after [llength $flops] flip-flops"
     }
     if {$next eq "port"} {
-      return $count
+      return $flops
     }
-    incr count
+    lappend flops $next
     set net [[$next findITerm Q] getNet]
-    if {$net eq "NULL" || $count > 100000} {
-      return "chain broken at [$next getName]"
+    if {$net eq "NULL" || [llength $flops] > 100000} {
+      error "chain broken at [$next getName]"
     }
   }
+}
+
+# Chain length, or a failure where the chain forks, breaks or misses its port
+proc check_chain {block label port_in port_out} {
+  if {[catch {chain_flops $block $port_in $port_out} flops]} {
+    check 0 "$label stitched from $port_in to $port_out ($flops)"
+    return
+  }
+  set length [llength $flops]
+  check [expr {$length > 0 && $length <= 1000}] "$label holds $length flip-flops, 1 to 1000"
+}
+
+if {$levels ni {both partition top}} {
+  puts "FAIL  FLOORPLAN_LEVELS is $levels, not both, partition or top"
+  exit 1
+}
+if {$levels eq "partition"} {
+  puts "levels: the partition alone; no item of the top is checked"
+} elseif {$levels eq "top"} {
+  puts "levels: the top alone; no item of the partition's own database is checked"
+}
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+
+if {$levels ne "top" && ![file exists $site_odb]} {
+  check 0 "partition: database $site_odb exists"
+} elseif {$levels ne "top"} {
+  puts "partition: $site_odb"
+  set site_db [odb::dbDatabase_create]
+  odb::read_db $site_db $site_odb
+  set site [[$site_db getChip] getBlock]
+  set ::dbu [$site getDbUnitsPerMicron]
+  lassign [rect_of [$site getDieArea]] - - site_right -
+
+  # Pins on the edge that faces the central column
+  set off {}
+  foreach bterm [$site getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [pin_box $bterm]
+    if {$box eq ""} {
+      lappend off [$bterm getName]
+      continue
+    }
+    lassign $box left bottom right top
+    if {$right != $site_right} {
+      lappend off [$bterm getName]
+    }
+  }
+  check [expr {[llength $off] == 0}] "partition signal pins on its east edge ([llength $off] off it[expr {[llength $off] ? ": [lrange $off 0 4]" : ""}])"
+
+  # Layers
+  set site_layer [flow_setting SITE_MAX_ROUTING_LAYER]
+  check [expr {$site_layer eq "Metal5"}] "partition routes signals up to Metal5 (flow setting $site_layer)"
+  lassign [nets_on_layers $site {TopMetal1 TopMetal2}] routed high
+  check [expr {[llength $high] == 0}] \
+    "no partition signal wire above Metal5 ([wire_note $high $routed])"
+  set supply {}
+  foreach bterm [$site getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend supply [[$box getTechLayer] getName]
+        }
+      }
+    }
+  }
+  check [expr {[llength $supply] > 0 && [lsort -unique $supply] eq "TopMetal1"}] \
+    "partition supply pins on TopMetal1 ([lsort -unique $supply])"
+
+  # Starting utilisation
+  set planned [flow_setting SITE_UTILIZATION]
+  check [expr {$planned eq "54"}] "partition floorplan sized at 54% (flow setting $planned)"
+  if {[file exists $site_start]} {
+    set start_db [odb::dbDatabase_create]
+    odb::read_db $start_db $site_start
+    set start [[$start_db getChip] getBlock]
+    set start_core [$start getCoreArea]
+    set utilisation [expr {100.0 * ([std_cell_area $start] + [macro_area $start]) / (double([$start_core dx]) * [$start_core dy])}]
+    check [expr {abs($utilisation - 54.0) <= 2.0}] [format "partition starting utilisation %.1f%%, 54%% planned" $utilisation]
+  } else {
+    check 0 "partition floorplan database $site_start exists"
+  }
+
+  # Chains
+  set site_chains 0
+  foreach bterm [$site getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+      continue
+    }
+    incr site_chains
+    check_chain $site "partition chain $index" "scan_in\[$index\]" "scan_out\[$index\]"
+  }
+  check [expr {$site_chains == 2}] "partition has two chains ($site_chains)"
 }
 
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
+
+if {$levels eq "partition"} {
+  puts "check_floorplan: the partition alone, $failures failed"
+  exit [expr {$failures > 0}]
+}
 
 if {[info exists ::env(TOP_DEF)]} {
   foreach lef $::env(TOP_LEFS) {
@@ -254,11 +361,13 @@ if {[info exists ::env(TOP_DEF)]} {
   read_db $top_odb
   set top_name $top_odb
 } else {
-  puts "FAIL  top: no placed database at $top_odb"
+  check 0 "top: database $top_odb exists"
+  puts "check_floorplan: $failures failed"
   exit 1
 }
 puts "top: $top_name"
 set block [ord::get_db_block]
+set ::dbu [$block getDbUnitsPerMicron]
 lassign [rect_of [$block getDieArea]] die_left die_bottom die_right die_top
 set core [$block getCoreArea]
 
@@ -266,6 +375,8 @@ proc instance {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
     check 0 "instance $name exists"
+    puts "check_floorplan: $::failures failed"
+    exit 1
   }
   return $inst
 }
@@ -287,15 +398,14 @@ check [expr {$s2_left == $s3_left && $s3_bottom > $s2_top}] "u_site3 stands abov
 check [expr {$s2_left > $s0_right}] "u_site2 and u_site3 form the right column"
 set left_channel  [expr {$s1_bottom - $s0_top}]
 set right_channel [expr {$s3_bottom - $s2_top}]
-check [expr {$left_channel <= [ord::microns_to_dbu 50.0]}] "left channel [um $left_channel] um, at most 50"
-check [expr {$right_channel <= [ord::microns_to_dbu 50.0]}] "right channel [um $right_channel] um, at most 50"
+check [expr {$left_channel <= [dbu 50.0]}] "left channel [um $left_channel] um, at most 50"
+check [expr {$right_channel <= [dbu 50.0]}] "right channel [um $right_channel] um, at most 50"
 set central_left  $s0_right
 set central_right $s2_left
 set central [expr {$central_right - $central_left}]
-check [expr {abs($central - [ord::microns_to_dbu 800.0]) <= [ord::microns_to_dbu 40.0]}] \
-  "central column [um $central] um, about 800"
+check [expr {abs($central - [dbu 800.0]) <= [dbu 40.0]}] "central column [um $central] um, about 800"
 set corridor [expr {[$core yMax] - max($s1_top, $s3_top)}]
-check [expr {$corridor >= [ord::microns_to_dbu 40.0]}] "north corridor [um $corridor] um, at least 40"
+check [expr {$corridor >= [dbu 40.0]}] "north corridor [um $corridor] um, at least 40"
 
 # PHY
 # Abutting the middle of the south edge, R0, halo of 30 um free of cells.
@@ -304,9 +414,9 @@ lassign [box_of $phy] phy_left phy_bottom phy_right phy_top
 check [expr {[$phy getOrient] eq "R0"}] "u_phy orientation [$phy getOrient], expected R0"
 check [expr {$phy_bottom == $die_bottom}] "u_phy abuts the south edge"
 set offset [expr {($phy_left + $phy_right) / 2 - ($die_left + $die_right) / 2}]
-check [expr {abs($offset) <= [ord::microns_to_dbu 1.0]}] "u_phy centred on the south edge (off by [um $offset] um)"
+check [expr {abs($offset) <= [dbu 1.0]}] "u_phy centred on the south edge (off by [um $offset] um)"
 check [expr {$phy_left >= $central_left && $phy_right <= $central_right}] "u_phy lies under the central column"
-set halo [ord::microns_to_dbu 30.0]
+set halo [dbu 30.0]
 set intruders {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
@@ -322,7 +432,7 @@ check [expr {[llength $intruders] == 0}] "no cell within 30 um of u_phy ([llengt
 # Signal wires over the PHY
 # A wire may enter the PHY's outline only where it lands on the PHY's own
 # pin of its net. Half a micron around the pin covers the via enclosure.
-set access [ord::microns_to_dbu 0.5]
+set access [dbu 0.5]
 set routed 0
 set over {}
 foreach net [$block getNets] {
@@ -375,7 +485,7 @@ foreach inst [$block getInsts] {
   }
   incr fenced
   lassign [box_of $inst] left bottom right top
-  if {$bottom < $phy_top + $halo || $top > $phy_top + [ord::microns_to_dbu 135.0] ||
+  if {$bottom < $phy_top + $halo || $top > $phy_top + [dbu 135.0] ||
       $left < $phy_left - $halo || $right > $phy_right + $halo} {
     lappend outside [$inst getName]
   }
@@ -448,10 +558,11 @@ dict for {rule names} $sides {
 }
 
 # Routing layers
-set top_layer [flow_setting flow/ulta_top/config.mk MAX_ROUTING_LAYER]
-check [expr {$top_layer eq "TopMetal1"}] "top routes signals up to TopMetal1 ($top_layer)"
+set top_layer [flow_setting TOP_MAX_ROUTING_LAYER]
+check [expr {$top_layer eq "TopMetal1"}] "top routes signals up to TopMetal1 (flow setting $top_layer)"
 lassign [nets_on_layers $block TopMetal2] routed high
-check [expr {[llength $high] == 0}] "no top signal wire on TopMetal2 ([wire_note $high $routed])"
+check [expr {[llength $high] == 0}] \
+  "no top signal wire on TopMetal2 ([wire_note $high $routed])"
 
 # Utilisation
 set core_area [expr {double([$core dx]) * [$core dy]}]
@@ -476,84 +587,10 @@ foreach bterm [$block getBTerms] {
     check [expr {$next eq "port"}] "chain $index passes [$inst getName] from $pin to $exit and on to $port"
     continue
   }
-  set length [chain_length $block "scan_in\[$index\]" $port]
-  if {[string is integer -strict $length]} {
-    check [expr {$length > 0 && $length <= 1000}] "top chain $index holds $length flip-flops, 1 to 1000"
-  } else {
-    check 0 "top chain $index stitched from scan_in to $port ($length)"
-  }
+  check_chain $block "top chain $index" "scan_in\[$index\]" $port
 }
 check [expr {$chains > 0}] "top scan ports found ($chains chains)"
-
-# ----------------------------------------------------------------------------
-# Partition
-# ----------------------------------------------------------------------------
-
-if {![file exists $site_odb]} {
-  puts "partition: no placed database at $site_odb, so its items are not checked"
-} else {
-  puts "partition: $site_odb"
-  set site_db [odb::dbDatabase_create]
-  odb::read_db $site_db $site_odb
-  set site [[$site_db getChip] getBlock]
-  lassign [rect_of [$site getDieArea]] - - site_right -
-
-  # Pins on the edge that faces the central column
-  set off {}
-  foreach bterm [$site getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    lassign [pin_box $bterm] left bottom right top
-    if {$right != $site_right} {
-      lappend off [$bterm getName]
-    }
-  }
-  check [expr {[llength $off] == 0}] "partition signal pins on its east edge ([llength $off] off it)"
-
-  # Layers
-  set site_layer [flow_setting flow/ulta_site/config.mk MAX_ROUTING_LAYER]
-  check [expr {$site_layer eq "Metal5"}] "partition routes signals up to Metal5 ($site_layer)"
-  set supply {}
-  foreach bterm [$site getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} {
-      foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-          lappend supply [[$box getTechLayer] getName]
-        }
-      }
-    }
-  }
-  check [expr {[llength $supply] > 0 && [lsort -unique $supply] eq "TopMetal1"}] \
-    "partition supply pins on TopMetal1 ([lsort -unique $supply])"
-
-  # Starting utilisation
-  if {[file exists $site_start]} {
-    set start_db [odb::dbDatabase_create]
-    odb::read_db $start_db $site_start
-    set start [[$start_db getChip] getBlock]
-    set start_core [$start getCoreArea]
-    set utilisation [expr {100.0 * ([std_cell_area $start] + [macro_area $start]) / (double([$start_core dx]) * [$start_core dy])}]
-    check [expr {abs($utilisation - 54.0) <= 2.0}] [format "partition starting utilisation %.1f%%, 54%% planned" $utilisation]
-  } else {
-    check 0 "partition floorplan database at $site_start"
-  }
-
-  # Chains
-  set site_chains 0
-  foreach bterm [$site getBTerms] {
-    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
-      continue
-    }
-    incr site_chains
-    set length [chain_length $site "scan_in\[$index\]" "scan_out\[$index\]"]
-    check [expr {[string is integer -strict $length] && $length > 0 && $length <= 1000}] \
-      "partition chain $index holds $length flip-flops, 1 to 1000"
-  }
-  check [expr {$site_chains == 2}] "partition has two chains ($site_chains)"
-}
-
-puts "check_floorplan: $failures failed"
+puts "check_floorplan: [expr {$levels eq "top" ? "the top alone, " : ""}]$failures failed"
 if {$failures} {
   exit 1
 }

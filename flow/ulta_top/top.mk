@@ -53,7 +53,7 @@ define top_hash
 endef
 
 .PHONY: FORCE top-synth top-floorplan top-place top-cts top-grt top-route top-gds top-eco top-eco-gds \
-        top-place-report top-check top-check-route top-check-case
+        top-place-report
 FORCE:
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
@@ -179,7 +179,7 @@ $(eval $(call top_eco_round,eco,base,route))
 $(eval $(call top_eco_round,eco2,eco,eco))
 
 # ----------------------------------------------------------------------------
-# Reports and checks
+# Reports
 # ----------------------------------------------------------------------------
 
 # Cells, area and slow-corner timing of the placed top, PHY port apart
@@ -188,32 +188,3 @@ top-place-report: $(TOP_RESULTS)/3_place.odb
 	  ADDITIONAL_SLOW_LIBS="$$($(TOP_ORFS) -s print-ADDITIONAL_SLOW_LIBS | sed -n 's/^ADDITIONAL_SLOW_LIBS: *//p')" \
 	  openroad -no_init -exit -threads $(TOP_THREADS) $(TOP_FLOW)/report_place.tcl \
 	  | tee $(TOP_BUILD)/report_place.log
-
-# Floorplan and scan targets on the placed and on the routed top
-top-check: $(TOP_RESULTS)/3_place.odb
-	cd $(TOP_ROOT) && TOP_ODB=$(TOP_RESULTS)/3_place.odb \
-	  openroad -no_init -exit -threads $(TOP_THREADS) scripts/check_floorplan.tcl
-
-top-check-route: $(TOP_RESULTS)/6_final.odb
-	cd $(TOP_ROOT) && TOP_ODB=$(TOP_RESULTS)/6_final.odb \
-	  openroad -no_init -exit -threads $(TOP_THREADS) scripts/check_floorplan.tcl
-
-# The damaged floorplan must fail, on its unmirrored partition, its wide
-# channel, its cell in the PHY halo, its bus pin on the west edge and its
-# TopMetal2 wire across the PHY. Its wire that lands on a PHY pin must pass.
-TOP_DAMAGED := $(TOP_ROOT)/tests/cases/top_floorplan_damaged
-top-check-case:
-	@mkdir -p $(TOP_BUILD)
-	cd $(TOP_ROOT) && ! env TOP_DEF=$(TOP_DAMAGED)/ulta_top.def SITE_ODB=$(TOP_DAMAGED)/absent.odb \
-	  TOP_LEFS="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
-	            $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	            $(TOP_SRAM)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
-	            views/rxphy_x4/rxphy_x4.lef $(TOP_DAMAGED)/ulta_site.lef" \
-	  openroad -no_init -exit scripts/check_floorplan.tcl > $(TOP_BUILD)/check_damaged.log
-	grep -q "FAIL  u_site2 orientation R0, expected MY" $(TOP_BUILD)/check_damaged.log
-	grep -q "FAIL  left channel 79.98 um, at most 50" $(TOP_BUILD)/check_damaged.log
-	grep -q "FAIL  no cell within 30 um of u_phy (1 found" $(TOP_BUILD)/check_damaged.log
-	grep -q "sb_data\[5\]" $(TOP_BUILD)/check_damaged.log
-	grep -q "FAIL  no signal wire over u_phy off its own pins (1 of 2 routed signal nets: sb_valid TopMetal2)" \
-	  $(TOP_BUILD)/check_damaged.log
-	grep -q "FAIL  no top signal wire on TopMetal2 (1 of 2 routed signal nets: sb_valid)" $(TOP_BUILD)/check_damaged.log
