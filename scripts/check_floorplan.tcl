@@ -245,7 +245,37 @@ proc chain_flops {block port_in port_out} {
   }
 }
 
-# Chain length, or a failure where the chain forks, breaks or misses its port
+# The port that clocks a flip-flop, through clock buffers, inverters and
+# clock gates, or empty where the trace meets anything else
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Chain items: length, one clock domain, and no synchronizer first stage
+# (stage1) at the end, where it would drive the scan port unsynchronized
 proc check_chain {block label port_in port_out} {
   if {[catch {chain_flops $block $port_in $port_out} flops]} {
     check 0 "$label stitched from $port_in to $port_out ($flops)"
@@ -253,6 +283,22 @@ proc check_chain {block label port_in port_out} {
   }
   set length [llength $flops]
   check [expr {$length > 0 && $length <= 1000}] "$label holds $length flip-flops, 1 to 1000"
+  set roots {}
+  foreach flop $flops {
+    set root [clock_root $flop]
+    if {$root eq ""} {
+      set root "untraced from [$flop getName]"
+    }
+    if {$root ni $roots} {
+      lappend roots $root
+    }
+  }
+  check [expr {[llength $roots] == 1 && [string match clk_* [lindex $roots 0]]}] \
+    "$label in one clock domain ([lrange $roots 0 2])"
+  if {$length > 0} {
+    set last [[lindex $flops end] getName]
+    check [expr {![string match *stage1* $last]}] "$label ends on $last, no synchronizer first stage"
+  }
 }
 
 if {$levels ni {both partition top}} {
@@ -277,25 +323,103 @@ if {$levels ne "top" && ![file exists $site_odb]} {
   odb::read_db $site_db $site_odb
   set site [[$site_db getChip] getBlock]
   set ::dbu [$site getDbUnitsPerMicron]
-  lassign [rect_of [$site getDieArea]] - - site_right -
+  lassign [rect_of [$site getDieArea]] - site_bottom site_right site_top
+  set site_core [$site getCoreArea]
 
-  # Pins on the edge that faces the central column
+  # Pins
+  # Every signal pin on the edge that faces the central column, lane pins
+  # in its south half, towards the PHY, and sample pins in its north half.
   set off {}
+  set middle [expr {($site_bottom + $site_top) / 2}]
+  set lane_pins 0
+  set sample_pins 0
+  set misplaced {}
   foreach bterm [$site getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
       continue
     }
+    set name [$bterm getName]
     set box [pin_box $bterm]
     if {$box eq ""} {
-      lappend off [$bterm getName]
+      lappend off $name
       continue
     }
     lassign $box left bottom right top
     if {$right != $site_right} {
-      lappend off [$bterm getName]
+      lappend off $name
+    }
+    if {[string match lane_* $name]} {
+      incr lane_pins
+      if {$top > $middle} {
+        lappend misplaced $name
+      }
+    } elseif {[string match smp_* $name]} {
+      incr sample_pins
+      if {$bottom < $middle} {
+        lappend misplaced $name
+      }
     }
   }
   check [expr {[llength $off] == 0}] "partition signal pins on its east edge ([llength $off] off it[expr {[llength $off] ? ": [lrange $off 0 4]" : ""}])"
+  check [expr {$lane_pins > 0 && $sample_pins > 0 && [llength $misplaced] == 0}] \
+    "lane pins in the edge's south half, sample pins in its north half ($lane_pins lane, $sample_pins sample, [llength $misplaced] misplaced[expr {[llength $misplaced] ? ": [lrange $misplaced 0 4]" : ""}])"
+
+  # Queue SRAMs
+  # Side by side along the core's north edge, signal pins towards the logic.
+  set srams {}
+  foreach inst [$site getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend srams $inst
+    }
+  }
+  check [expr {[llength $srams] == 2}] "two queue SRAMs ([llength $srams])"
+  set sram_bottoms {}
+  foreach sram $srams {
+    lassign [box_of $sram] left bottom right top
+    lappend sram_bottoms $bottom
+    set away 0
+    foreach iterm [$sram getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[[$iterm getBBox] yMin] != $bottom} {
+        incr away
+      }
+    }
+    check [expr {$top == [$site_core yMax] && $away == 0}] \
+      "[$sram getName] [$sram getOrient] on the core's north edge, signal pins on its south side ($away elsewhere)"
+  }
+  if {[llength $srams] == 2} {
+    lassign [box_of [lindex $srams 0]] left0 - right0 -
+    lassign [box_of [lindex $srams 1]] left1 - right1 -
+    check [expr {[lindex $sram_bottoms 0] == [lindex $sram_bottoms 1] && ($right0 <= $left1 || $right1 <= $left0)}] \
+      "queue SRAMs side by side"
+  }
+
+  # Halo
+  # The flow cuts the rows this far around each SRAM.
+  set halo_setting [flow_setting SITE_HALO]
+  if {![string is double -strict $halo_setting]} {
+    check 0 "partition SRAM halo, flow setting ULTA_SITE_HALO $halo_setting"
+  } else {
+    set halo [dbu $halo_setting]
+    set intruders {}
+    foreach sram $srams {
+      lassign [box_of $sram] sram_left sram_bottom sram_right sram_top
+      foreach inst [$site getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+          continue
+        }
+        lassign [box_of $inst] left bottom right top
+        if {$right > $sram_left - $halo && $left < $sram_right + $halo &&
+            $top > $sram_bottom - $halo && $bottom < $sram_top + $halo} {
+          lappend intruders [$inst getName]
+        }
+      }
+    }
+    check [expr {[llength $intruders] == 0}] \
+      "no cell within $halo_setting um of a queue SRAM ([llength $intruders] found[expr {[llength $intruders] ? ": [lindex $intruders 0]" : ""}])"
+  }
 
   # Layers
   set site_layer [flow_setting SITE_MAX_ROUTING_LAYER]
@@ -570,9 +694,11 @@ puts [format "      top: standard cells %.1f%% and macros %.1f%% of the core" \
   [expr {100.0 * [std_cell_area $block] / $core_area}] [expr {100.0 * [macro_area $block] / $core_area}]]
 
 # Scan at the top
-# A chain through a partition passes its scan ports; the top's own chains
-# are traced flip-flop by flip-flop.
+# A chain through a partition passes its scan ports, and every partition
+# chain must be reached. The top's own chains are traced flip-flop by
+# flip-flop.
 set chains 0
+set entries {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
     continue
@@ -582,6 +708,7 @@ foreach bterm [$block getBTerms] {
   set entry [partition_entry [$bterm getNet]]
   if {$entry ne ""} {
     lassign $entry inst pin
+    lappend entries "[$inst getName] $pin"
     set exit [regsub {scan_in} $pin scan_out]
     set next [chain_next [[$inst findITerm $exit] getNet] $port]
     check [expr {$next eq "port"}] "chain $index passes [$inst getName] from $pin to $exit and on to $port"
@@ -590,6 +717,13 @@ foreach bterm [$block getBTerms] {
   check_chain $block "top chain $index" "scan_in\[$index\]" $port
 }
 check [expr {$chains > 0}] "top scan ports found ($chains chains)"
+set expected {}
+foreach name {u_site0 u_site1 u_site2 u_site3} {
+  lappend expected "$name scan_in\[0\]" "$name scan_in\[1\]"
+}
+check [expr {[lsort $entries] eq [lsort $expected]}] \
+  "each partition's two chains reach top scan ports ([llength [lsort -unique $entries]] of 8)"
+
 puts "check_floorplan: [expr {$levels eq "top" ? "the top alone, " : ""}]$failures failed"
 if {$failures} {
   exit 1

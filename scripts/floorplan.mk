@@ -13,9 +13,9 @@ FLOORPLAN_SITE_ODB ?= $(REL20_SITE_RESULTS)/6_final.odb
 # Settings as release 2.0's flow reads them, one NAME=value a line
 $(FLOORPLAN_SETTINGS): FORCE
 	@mkdir -p $(@D)
-	@{ $(REL20_SITE_ORFS) -s print-MAX_ROUTING_LAYER print-ULTA_SITE_UTILIZATION \
+	@{ $(REL20_SITE_ORFS) -s print-MAX_ROUTING_LAYER print-ULTA_SITE_UTILIZATION print-ULTA_SITE_HALO \
 	     | sed -n -e 's/^MAX_ROUTING_LAYER: */SITE_MAX_ROUTING_LAYER=/p' \
-	              -e 's/^ULTA_SITE_UTILIZATION: */SITE_UTILIZATION=/p'; \
+	              -e 's/^ULTA_SITE_UTILIZATION: */SITE_UTILIZATION=/p' -e 's/^ULTA_SITE_HALO: */SITE_HALO=/p'; \
 	   $(REL20_TOP_ORFS) -s print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: */TOP_MAX_ROUTING_LAYER=/p'; \
 	 } > $@
 	@echo "flow settings: $$(cat $@ | tr '\n' ' ')"
@@ -30,8 +30,8 @@ floorplan_check = env $$(cat $(FLOORPLAN_SETTINGS)) $(2) $(OPENROAD) -no_init -e
 # ----------------------------------------------------------------------------
 
 # The partition alone, as CI places it. A damaged copy, with a lane pin on
-# the west edge and a chain cut, must fail on each, and so must a routing
-# layer setting above Metal5.
+# the west edge, a queue SRAM turned and a chain cut, must fail on each, and
+# so must a routing layer setting above Metal5.
 FLOORPLAN_SITE_DAMAGED := tests/cases/site_floorplan_damaged
 FLOORPLAN_SITE_START    = SITE_FLOORPLAN_ODB=$(REL20_SITE_RESULTS)/2_floorplan.odb
 
@@ -46,6 +46,7 @@ rel20-floorplan-site: $(REL20_SITE_RESULTS)/3_place.odb $(FLOORPLAN_SETTINGS)
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FLOORPLAN_BUILD)/site_damaged.log 2>&1
 	grep -q "^levels: the partition alone" $(FLOORPLAN_BUILD)/site_damaged.log
 	grep -q "^FAIL  partition signal pins on its east edge (1 off it: lane_valid)" $(FLOORPLAN_BUILD)/site_damaged.log
+	grep -q "^FAIL  u_queue.u_antenna1.u_macro MX on the core's north edge" $(FLOORPLAN_BUILD)/site_damaged.log
 	grep -q "^FAIL  partition chain [01] stitched from" $(FLOORPLAN_BUILD)/site_damaged.log
 	grep -q "^FAIL  partition routes signals up to Metal5 (flow setting TopMetal1)" $(FLOORPLAN_BUILD)/site_damaged.log
 	@echo "rel20-floorplan-site: placed partition passes alone, damaged copy fails"

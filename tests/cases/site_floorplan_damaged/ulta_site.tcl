@@ -1,5 +1,5 @@
 # ============================================================================
-# ulta_site.tcl: placed partition with two floorplan faults
+# ulta_site.tcl: placed partition with three floorplan faults
 # ============================================================================
 
 read_db $::env(DAMAGE_IN)
@@ -13,6 +13,15 @@ foreach bpin [$bterm getBPins] {
 set bpin [odb::dbBPin_create $bterm]
 odb::dbBox_create $bpin [[ord::get_db_tech] findLayer Metal3] 0 100000 1000 100200
 $bpin setPlacementStatus PLACED
+
+# Queue SRAM turned in its place, pins towards the north edge
+set sram [$block findInst u_queue.u_antenna1.u_macro]
+set box [$sram getBBox]
+set left [$box xMin]
+set bottom [$box yMin]
+$sram setPlacementStatus PLACED
+$sram setOrient MX
+$sram setLocation $left $bottom
 
 # Chain cut at a flip-flop whose scan input another flip-flop drives,
 # since spare flip-flops have theirs tied
