@@ -201,7 +201,7 @@ proc chain_next {net port} {
 }
 
 # The partition scan input that a top-level scan port reaches, through
-# port buffers: {instance pin}, or empty
+# buffers and hold delay cells: {instance pin}, or empty
 proc partition_entry {net} {
   set pending [list $net]
   while {[llength $pending]} {
@@ -216,8 +216,11 @@ proc partition_entry {net} {
       if {$master eq "ulta_site"} {
         return [list $inst [[$iterm getMTerm] getName]]
       }
-      if {[string match {sg13g2_buf_*} $master]} {
-        lappend pending [[$inst findITerm X] getNet]
+      if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL"} {
+          lappend pending $out
+        }
       }
     }
   }
