@@ -50,6 +50,8 @@ R7      ulta_site   PASS (13)        +0.286     0         +0.076      0         
 R7      ulta_top    FAIL (13)        +0.361     0         +0.068      20 (2)     0           3,668,353     r8_release.rst
 R8      ulta_site   PASS (14)        +0.286     0         +0.076      0          0           225,111       r8_release.rst
 R8      ulta_top    OPEN (14)        +0.385     0         +0.067      20 (2)     0           3,668,172     r8_release.rst
+F1      ulta_site   routing (15)     -          -         -           -          -           -             f1_floorplan_check.rst
+F1      ulta_top    placement (15)   -          -         -           -          -           -             f1_floorplan_check.rst
 ======  ==========  ===============  =========  ========  ==========  =========  ==========  ============  ===============================
 
 (1) Before the clock tree and before hold repair, with ideal clocks.
@@ -130,3 +132,8 @@ signed off; the top is open on the parasitics ``tool:`` row, and release
 2.0's own targets of the flat clock spread (0.374 ns) and the top's 20
 global-routing overflows stay open under the three-attempt rule. The area
 is standard cells with spares plus macros, as sign-off reports them.
+
+(15) F1 built release 2.0 again from the flow of commit 8201e00 as far as
+the placed top and ran the floorplan and scan check on the placed
+partition, the routed partition and the placed top. It measured no slack
+and recorded no area. Every item of the check passed.
