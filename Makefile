@@ -113,7 +113,7 @@ top-mutants:
 .PHONY: ci ci-early
 
 ci: check-phy-views xcheck unit unit-case \
-    rel20-xcheck rel20-bench rel20-coverage rel20-mutants rel20-faults rel20-early
+    rel20-xcheck rel20-bench rel20-coverage rel20-mutants rel20-faults rel20-early rel20-floorplan-site
 
 # Function checks and early placement of releases 1.0, 1.1 and 1.2, outside
 # make ci and make signoff
@@ -410,6 +410,7 @@ include eco/release_1_2.mk
 include eco/release_2_0_function.mk
 include flow/release_2_0/release_2_0.mk
 include scripts/clock_spread.mk
+include scripts/floorplan.mk
 include flow/handoff.mk
 include scripts/measure.mk
 
@@ -418,10 +419,10 @@ include scripts/measure.mk
 # ----------------------------------------------------------------------------
 
 # Release 2.0: both levels from the sources, the top's repair round, the
-# sign-off command at each level, the project's own checks, the spare cells
-# and the flat clock spread. Each part runs whatever the one before gave; the
-# target fails if any part failed. Each level's figures go to runs/signoff.csv
-# under its own name.
+# sign-off command at each level, the project's own checks, the floorplan
+# check, the flat clock spread and the spare cells. Each part runs whatever
+# the one before gave; the target fails if any part failed. Each level's
+# figures go to runs/signoff.csv under its own name.
 SIGNOFF_OUT := build/signoff
 
 .PHONY: signoff signoff-1.2 signoff-1.1 signoff-1.0
@@ -431,6 +432,7 @@ signoff: phy-views rel20-site-gds rel20-site-views rel20-top-synth rel20-top-eco
 	$(SIGNOFF) run signoff/ulta_top_2_0.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/ulta_top_2_0 || status=1; \
 	$(MAKE) --no-print-directory project-checks TOP_FINAL=$(REL20_TOP_FINAL) SITE_FINAL=$(REL20_SITE_RESULTS) \
 	  CHECKS_BUILD=build/checks_2_0 || status=1; \
+	$(MAKE) --no-print-directory rel20-floorplan || status=1; \
 	$(MAKE) --no-print-directory clock-spread || status=1; \
 	$(MAKE) --no-print-directory rel20-spare-reach || status=1; \
 	exit $$status
