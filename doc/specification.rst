@@ -598,8 +598,8 @@ band 30 to 130 um north of the PHY.
 -----------
 
 The floorplan gives the following outlines. The partition's core comes from
-54% starting utilisation at the first synthesis, with the scan flip-flops'
-area counted.
+54% starting utilisation at release 1.0's synthesis, with the scan
+flip-flops' area counted, and later releases keep it.
 
 =========  ======================  ===========================================
 Level      Die (um)                Core (um)
@@ -613,9 +613,8 @@ ulta_site  877.44 x 782.46         857.28 x 759.78
 
 A partition's two queue SRAMs sit side by side along one edge with their pins
 facing the logic. Its pins lie on the edge that faces the central column,
-lane pins near the end nearer the PHY and sample pins nearer the north. Its
-size comes from 54% starting utilisation at the first synthesis. Signals use
-Metal1 to Metal5, with TopMetal1 straps as its supply pins.
+lane pins near the end nearer the PHY and sample pins nearer the north.
+Signals use Metal1 to Metal5, with TopMetal1 straps as its supply pins.
 
 8.4 Spare cells
 ---------------

@@ -57,6 +57,11 @@ set core_width [expr {max(sqrt($core_area), $row_width)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 
+# A release that keeps an earlier outline names its core
+if {[info exists ::env(ULTA_SITE_CORE)] && $::env(ULTA_SITE_CORE) ne ""} {
+  lassign $::env(ULTA_SITE_CORE) core_width core_height
+}
+
 # Die with room for pin access around the core
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
