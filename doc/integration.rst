@@ -7,17 +7,20 @@ Pajuil-ULTA integration notes
 ================================
 
 These notes are for the team that places ``ulta_top`` in a chip. The
-hand-off gathers release 2.0 by default. Run R8 built it from commit
-848bcdb, a new build of release 1.2's function at both levels for power and
+hand-off gathers release 2.0 by default. Run R10 built it from commit
+342445a, a new build of release 1.2's function at both levels for power and
 area, which reads 0x00000200 in ``REVISION`` (run record
-``runs/r8_release.rst``). Its ports, pins, outline, PHY placement and port
+``runs/r10_release.rst``). Its ports, pins, outline, PHY placement and port
 budgets are release 1.2's; its cells, clock trees, routing and figures are
 its own, and where a section below gives a figure of an earlier run, that
 figure is release 1.x's. Release 2.0's own figures are in the README's
-targets table and R8's record: the top's clock arrives at its flip-flops
-between 2.542 and 2.910 ns at the slow corner and the partitions' between
-2.683 and 2.916 ns, the PHY clock pin is 13 ps after the mean of its port
-flip-flops, and the top draws 230.92 mW at the workload. Release 1.2
+targets table and R10's record: the top's clock arrives at its flip-flops
+between 2.593 and 2.929 ns at the slow corner and the partitions' between
+2.630 and 2.881 ns, the PHY clock pin is 33 ps after the mean of its port
+flip-flops, and the top draws 231.55 mW at the workload. In shift mode at
+the slow corner, ``rst_n`` reaches the partitions' registers through the
+synchronizers' bypass 0.526 ns later than the 8.138 ns bound on
+asynchronous inputs; it is held static during shift. Release 1.2
 remains gathered by the variables of section 1.1: run R5 built it from
 commit 3413765, by a metal-only ECO on release 1.1's routed top, and its
 partition is release 1.1's, unchanged. Release 1.2 adds the sticky ``LOCK_LOST`` bit

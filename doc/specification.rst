@@ -723,14 +723,14 @@ north corridor the groups stand at 75 um pitch in place of the grid's line,
 because at 150 um a fix at the corridor's west end would find its fourth
 group about 525 um away. The groups' cells are marked do-not-touch, the
 flip-flops aside, whose clock pins the tree builder moves. The following
-table gives the spares of release 2.0's layouts (run R8).
+table gives the spares of release 2.0's layouts (run R10).
 
 =========  ======  =====  ==========  ==========  ==============  ===============
 Level      Groups  Cells  Flip-flops  Area (um2)  Nearest group   50 gates and 10
                                                   at most (um)    flip-flops (um)
 =========  ======  =====  ==========  ==========  ==============  ===============
-ulta_site  24      648    96          11,844      106.4           289.5
-ulta_top   78      2,106  312         38,494      133.6           266.1
+ulta_site  24      648    96          11,844      106.0           290.3
+ulta_top   78      2,106  312         38,494      131.1           266.3
 =========  ======  =====  ==========  ==========  ==============  ===============
 
 A fix of 50 gates and 10 flip-flops needs four groups, since a group holds

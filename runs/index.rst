@@ -52,6 +52,11 @@ R8      ulta_site   PASS (14)        +0.286     0         +0.076      0         
 R8      ulta_top    OPEN (14)        +0.385     0         +0.067      20 (2)     0           3,668,172     r8_release.rst
 F1      ulta_site   routing (15)     -          -         -           -          -           -             f1_floorplan_check.rst
 F1      ulta_top    placement (15)   -          -         -           -          -           -             f1_floorplan_check.rst
+R9      ulta_site   sign-off (16)    +0.300     0         +0.070      0          0           227,160       r10_release.rst
+R9      ulta_top    routing (16)     -          -         -           20 (2)     -           -             r10_release.rst
+R10     ulta_site   PASS (17)        +0.312     0         +0.073      0          0           227,676       r10_release.rst
+R10     ulta_top    OPEN (17)        +0.460     0         +0.071      20 (2)     0           3,666,719     r10_release.rst
+R11     ulta_top    OPEN (18)        +0.022     0         +0.087      20 (2)     0           -             r10_release.rst
 ======  ==========  ===============  =========  ========  ==========  =========  ==========  ============  ===============================
 
 (1) Before the clock tree and before hold repair, with ideal clocks.
@@ -137,3 +142,20 @@ is standard cells with spares plus macros, as sign-off reports them.
 the placed top and ran the floorplan and scan check on the placed
 partition, the routed partition and the placed top. It measured no slack
 and recorded no area. Every item of the check passed.
+
+(16) R9 is the first start of release 2.0 with the site enable fix (commit
+3f401c8), stopped in the top's detailed routing once the partition's own
+sign-off run failed ``goals`` on its die area (689,878 um2, one row more
+than release 1.2's core), with ``record`` on its synthesized cells; every
+other partition check passed.
+
+(17) R10 is the run of release 2.0 at commit 342445a: both levels from an
+empty build folder, ``make signoff`` with every step passing, hand-off,
+``--release`` at each level and flat timing with both Liberty revisions.
+The partition is signed off; the top is open on the parasitics ``tool:``
+row, on its 20 global-routing overflows and on the flat reset in shift
+mode (-0.526 ns). The flat clock spread is 0.336 ns.
+
+(18) R11 rebuilt release 1.2 with ``make signoff-1.2`` at commit 3f401c8,
+byte-equal to R5, and tried its two ``tool:`` rows again with the same
+figures. Its slack is R3's; its area was not read for this table.

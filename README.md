@@ -11,25 +11,27 @@ against site 0 and updates their delays through a loop filter. An AXI4-Lite
 register file configures the block, and a receive PHY macro (`rxphy_x4`,
 whose views are written here) sits at the south edge.
 
-![ulta_top, release 2.0 (run R8)](runs/r8_ulta_top.png)
+![ulta_top, release 2.0 (run R10)](runs/r10_ulta_top.png)
 
-*The routed top of release 2.0 (2,574 x 1,671 um), rendered from run R8's
+*The routed top of release 2.0 (2,574 x 1,671 um), rendered from run R10's
 GDS: four partitions, four capture SRAMs in the central column and the PHY
-(a black box, blank) at the south. The partition is `runs/r8_ulta_site.png`.
+(a black box, blank) at the south. The partition is `runs/r10_ulta_site.png`.
 Release 1.2's picture, with the cells of its metal ECO marked, is
 `runs/r3_ulta_top.png`.*
 
 ## Release 2.0
 
-**Release 2.0 is commit 848bcdb**, built and signed off by run R8
-(`runs/r8_release.rst`). It is a new build of release 1.2's function at
-both levels, for power and area, and reads 0x00000200 in `REVISION`. R8 was
-one `make signoff` in a clean checkout with an empty build folder (06:03
-to 07:53 UTC), then `make handoff`, whose check passes (both levels' Liberty within 0.003 ns of flat port timing at three corners in both modes), and
-`signoff run --release` at each level. `make signoff` fails (exit
-status 2) only because `make clock-spread` fails on the open target below. The commits after
-848bcdb change documents, run records, the pending list and one recipe line
-that lets the spare reach check run after a failed clock spread check.
+**Release 2.0 is commit 342445a**, built and signed off by run R10
+(`runs/r10_release.rst`). It is a new build of release 1.2's function at
+both levels, for power and area, and reads 0x00000200 in `REVISION`. A
+change of `SITE_ENABLE` applies to whole timeline values, with the same
+timing as a change of `DELAY` (specification, section 5.1). R10 was one
+`make signoff` in a clean checkout with an empty build folder (18:16 to
+21:16 UTC), which passed every step, then `make handoff`, whose check
+passes (both levels' Liberty within 0.004 ns of flat port timing at three
+corners in both modes), and `signoff run --release` at each level. The
+commits after 342445a change documents, run records, the pending list and
+`runs/signoff.csv`.
 
 | Level | `signoff run --record` | `signoff run --release` |
 |---|---|---|
@@ -37,51 +39,54 @@ that lets the spare reach check run after a failed clock spread check.
 | `ulta_top-release_2_0` (top) | SIGNOFF OPEN, 30 passed, open: parasitics | SIGNOFF FAIL, 31 passed, failed: parasitics |
 
 **The partition is signed off. The top is not**: sign-off leaves open only
-the parasitics `tool:` row of every release (section Release 1.0), but two
-of release 2.0's own targets stay open under the three-attempt rule, the
-flat clock spread and the top's global-routing overflow; both are rows of
-`signoff/pending` with their attempts.
+the parasitics `tool:` row of every release (section Release 1.0), and two
+of release 2.0's own targets are open: the top's global-routing overflow,
+after four attempts, and the flat reset path in shift mode, found by R10
+with no attempt yet. Both are rows of `signoff/pending`.
 
-| Target | Release 1.2 (R6) | Release 2.0 (R8) | Goal |
+| Target | Release 1.2 (R6) | Release 2.0 (R10) | Goal |
 |---|---|---|---|
-| Top `power_mw` | 258.45 mW | 230.92 mW | 243.4 |
-| Digital power (less the PHY's 108.0 mW) | 150.45 mW | 122.92 mW (-18.3%) | 135.4 |
-| Partition `power_mw` | 27.02 mW | 21.82 mW | |
-| Top's placed cells, spares aside | 23,332 | 21,376 (-8.4%) | 21,460 |
-| Partition's cell area, spares aside | 227,633 um2 | 213,266 um2 | 227,633 |
-| Setup, slow, top / partition | +0.022 / +0.307 ns | +0.385 / +0.286 ns | +0.10 |
-| Hold, fast, top / partition | +0.087 / +0.057 ns | +0.067 / +0.076 ns | +0.03 |
-| Flat, Liberty 0.1.3, setup / hold | +0.022 / +0.046 ns | +0.319 / +0.067 ns | 0 |
-| Flat, Liberty 0.1.4, setup / hold | -0.079 / +0.020 ns | +0.075 / +0.042 ns | 0 |
-| `clk_core` spread, flat, slow | 0.521 ns | **0.374 ns** (open) | 0.35 |
-| PHY clock pin against its port flip-flops | +0.086 ns | +0.013 ns | 0.100 |
+| Top `power_mw` | 258.45 mW | 231.55 mW | 243.4 |
+| Digital power (less the PHY's 108.0 mW) | 150.45 mW | 123.55 mW (-17.9%) | 135.4 |
+| Partition `power_mw` | 27.02 mW | 21.95 mW | |
+| Top's placed cells, spares aside | 23,332 | 21,332 (-8.6%) | 21,460 |
+| Partition's cell area, spares aside | 227,633 um2 | 215,832 um2 | 227,633 |
+| Setup, slow, top / partition | +0.022 / +0.307 ns | +0.460 / +0.312 ns | +0.10 |
+| Hold, fast, top / partition | +0.087 / +0.057 ns | +0.071 / +0.073 ns | +0.03 |
+| Flat, Liberty 0.1.3, setup / hold, functional | +0.022 / +0.046 ns | +0.343 / +0.071 ns | 0 |
+| Flat, Liberty 0.1.4, setup / hold, functional | -0.079 / +0.020 ns | +0.304 / +0.046 ns | 0 |
+| Flat, shift mode, slow, `rst_n` to the partitions | +0.152 ns (release 1.0) | **-0.526 ns** (open; 0.1.3: -0.485) | 0 |
+| `clk_core` spread, flat, slow | 0.521 ns | 0.336 ns | 0.35 |
+| PHY clock pin against its port flip-flops | +0.086 ns | +0.033 ns | 0.100 |
 | Global routing overflow, top / partition | 20 / 0 | **20** (open) / 0 | 0 |
-| Spare fix of 50 gates and 10 flip-flops, top / partition | 824.2 / 288.3 um | 266.1 / 289.5 um | 300 |
-| Nearest spare group, top / partition | 130.9 / 108.7 um | 133.6 / 106.4 um | 150 |
+| Spare fix of 50 gates and 10 flip-flops, top / partition | 824.2 / 288.3 um | 266.3 / 290.3 um | 300 |
+| Nearest spare group, top / partition | 130.9 / 108.7 um | 131.1 / 106.0 um | 150 |
 | Fewest spare flip-flops in a group | 0 | 4 | 2 |
+| Floorplan and scan check, both routed levels | not run | every item passes | |
 
-Figures are from R8: sign-off's `report.json` of each level, `make
-measure` (cells), `make rel20-flat-report`, `make clock-spread` and `make
-rel20-spare-reach`; release 1.2's from run R6 and the records it cites.
-Both dies and the partition's core are release 1.2's (54% starting
-utilization at the first synthesis, with the scan flip-flops counted).
+Figures are from R10: sign-off's `report.json` of each level, `make
+measure` (cells), `make rel20-flat-report`, `make clock-spread`, `make
+rel20-spare-reach` and `make rel20-floorplan`; release 1.2's from run R6
+and the records it cites. Both dies and the partition's core are release
+1.2's: the partition keeps release 1.0's 857.28 x 759.78 um core
+(specification, section 8.2), 54.1% at release 2.0's synthesis.
 
 What changed, each answering a line of run R6's measurement or a report
-(`runs/q5_release_2_0.rst`, `runs/r8_release.rst`; flow in
-`flow/release_2_0/`, each setting with its reason beside it):
+(`runs/q5_release_2_0.rst`, `runs/r8_release.rst`, `runs/r10_release.rst`;
+flow in `flow/release_2_0/`, each setting with its reason beside it):
 
 - The clock tree is `sg13g2_buf_8` branches and `sg13g2_buf_4` leaves
   without dummy loads, where every tree cell was `sg13g2_buf_16`; the clock
   network took 18.76 of the top's own 42.38 mW and 9.70 of the partition's
-  27.02 mW, and takes 10.55 of 35.60 mW and 4.46 of 21.82 mW.
+  27.02 mW, and takes 10.85 of 35.69 mW and 4.47 of 21.95 mW.
 - At the top a balancing step after the tree aligns clock gates, partition
   pins and far leaves; each repair round on the routed top resizes clock
   drivers, the PHY's clock buffer and the partitions' clock taps on
   sign-off's extraction; spare flip-flops far from their leaf's driver move
   to a nearer leaf. In the partition, flip-flops that the tree builder hung
-  on branch nets move onto leaves (its spread 0.258 to 0.108 ns).
+  on branch nets move onto leaves (its spread 0.258 to 0.133 ns).
 - Tie cells are shared by up to eight loads in 60 um tiles (1,418 tie
-  cells held one `RESET_B` each at the top, 396 in each partition; now 281
+  cells held one `RESET_B` each at the top, 396 in each partition; now 283
   and 78).
 - Spare groups are placed before the tree with four flip-flops each, at
   75 um pitch along the north corridor, and with added groups wherever a
@@ -90,33 +95,44 @@ What changed, each answering a line of run R6's measurement or a report
   can still change in metal (interface specification, section 5.5).
 - The repair rounds aim at 0.35 ns of setup slack, so that the kit's
   Liberty 0.1.4, slower than the flow's 0.1.3, also closes.
+- The partition's read side samples the site enable with the delay and
+  fraction at each value's read, and the Farrow pipeline carries it with
+  the value's four words, its gated clock running while an enabled word is
+  in it (patches in `eco/release_2_0/`). The partition bench changes the
+  enable at every cycle of the sample period and compares every word (its
+  tests `enable` and `disabled` fail on the earlier RTL). Releases 1.0 to
+  1.2 keep their Farrow pipeline, in which a change of `SITE_ENABLE` acts
+  at once on the words already in it; their layouts are unchanged.
 
-Open in release 2.0, each with its attempts in `signoff/pending` and the
-run record:
+Open in release 2.0, each in `signoff/pending` and the run record:
 
-- the flat `clk_core` spread, 0.374 ns against 0.35 ns: the working run Q6
-  reached 0.313 ns, the release runs R7 and R8 0.387 and 0.374 ns; routed
-  and extracted, subtrees and partition pins arrive up to 0.2 ns from the
-  placement estimate that the balancing step works on, and the repair
-  rounds' size steps move them by 0.03 to 0.06 ns;
+- the flat reset in shift mode: at the slow corner `rst_n` reaches the
+  partitions' registers through the scan-mode bypass of both reset
+  synchronizers in 8.347 ns against the 8.138 ns bound on asynchronous
+  inputs (R10; R8 passed). Neither flow times the bypass, and R10's
+  partition put a hold delay cell and a chain of eight small buffers on it.
+  No attempt was made after R10;
 - the top's 20 global-routing overflows at the PHY's north edge, where the
   PHY's parallel pins stand at 2.88 um pitch in narrow pockets of its
   obstruction; four attempts left them, and detailed routing ends clean;
-- the parasitics `tool:` row, as in every release.
+- the parasitics `tool:` row, as in every release, tried again in R10.
 
-Releases 1.2, 1.1 and 1.0 were rebuilt alongside from a clean checkout by
-`make signoff-1.2`, `signoff-1.1` and `signoff-1.0`: every database and
-view is byte-equal to run R5's, and the verdicts are those of their
-sections below (`runs/r8_release.rst`, section 6).
+The flat `clk_core` spread, open in R8 at 0.374 ns after four attempts,
+is 0.336 ns in R10 with the same clock flow.
 
 `make signoff` builds and signs off release 2.0, with its project checks,
-the flat clock spread, the spare reach and the function checks of releases
-1.0 to 1.2 (`make function-1x`). `make handoff` gathers release 2.0 by
-default. CI (`make ci`) runs release 2.0's bench, coverage, mutants,
-four-state check and faults and its early placement; the older releases'
-function checks run in `make function-1x`, which `make signoff` calls.
-CI (`.ci/run` in a clean clone with an empty HOME) passed at commit 7d2f79e
-in 12.3 minutes; the later commit changes only this line.
+the floorplan and scan check of both routed levels, the flat clock spread
+and the spare reach. `make handoff` gathers release 2.0 by default. CI
+(`make ci`) runs release 2.0's bench, coverage, mutants, four-state check
+and faults, its early placement and the floorplan and scan check of the
+placed partition. The ECO scripts, patches and checks of releases 1.0 to
+1.2 (`make signoff-1.2`, `signoff-1.1`, `signoff-1.0`, `function-1x`)
+stay in the tree outside `make signoff` and CI. They run at commit
+3f401c8: run R11 rebuilt release 1.2 there with `make signoff-1.2`,
+byte-equal to run R5, with the verdicts of section Release 1.2; from
+342445a their partition floorplan stage reruns, since its script gained
+the `ULTA_SITE_CORE` setting, which they leave unset. CI (`.ci/run` in a
+clean clone with an empty HOME) passed at commit 342445a in 25.5 minutes.
 
 ## Release 1.2
 
@@ -174,7 +190,8 @@ rows of `signoff/pending`, both `tool:` rows:
   that release 1.1 placed with open outputs. Sign-off's own dump of
   release 1.1 lists both by name at the same places, as instances with no
   connection, yet the figure counts them as added. `make rel12-new-cells` stands in and finds no new cell;
-  `frozen` finds no placement change.
+  `frozen` finds no placement change. Run R11 tried both rows again on a
+  byte-equal rebuild at commit 3f401c8, with the same figures.
 
 Mutants pass at 26 of 30 and control 19 of 20. The survivors are 3, 7,
 24 and 27, as in release 1.1.
@@ -322,37 +339,39 @@ every run.
 
 ## Targets and results
 
-Release 2.0, figures of run R8 (commit 848bcdb), with sign-off's
+Release 2.0, figures of run R10 (commit 342445a), with sign-off's
 parasitics. Flat figures with the flow platform's Liberty (revision 0.1.3),
 which the flow and sign-off read, and in brackets with the kit's own
 (revision 0.1.4).
 
 | Target | Limit | Measured, release 2.0 | Run |
 |---|---|---|---|
-| Core clock, setup, slow corner with OCV | slack >= +0.10 ns | partition +0.286 ns; top +0.385 ns | R8 |
-| Hold, fast corner | slack >= +0.03 ns | partition +0.076 ns; top +0.067 ns | R8 |
-| AXI4-Lite clock, 61.44 MHz, and its crossings | slack >= 0 | every setup and hold item of both clocks passes; crossings pass | R8 |
-| PHY port, 5.29 ns each way, flat with parasitics | slack >= 0 | +1.731 ns from the PHY, +0.637 ns into it (slow) | R8, project checks |
-| Whole design flat, both levels, three corners, both modes | slack >= 0 | setup +0.319 ns (slow), hold +0.067 ns (fast) [0.1.4: +0.075, +0.042]; all six sessions pass with each revision | R8, `make rel20-flat-report` |
-| `clk_core` spread over all flip-flops, flat, slow | <= 0.35 ns | **0.374 ns** (open; top's own 0.368 ns, partition's own 0.109 ns) | R8, `make clock-spread` |
-| PHY clock pin against its interface flops | 100 ps | +13 ps (slow) | R8, `make clock-spread` |
-| Power at the workload | top <= 243.4 mW | 230.92 mW, digital 122.92 mW; partition 21.82 mW | R8 |
-| Top's placed cells, spares aside | <= 21,460 | 21,376 | R8, `make measure` |
-| Partition's cell area, spares aside | <= 227,633 um2 | 213,266 um2 | R8, `make measure` |
-| Global routing overflow | 0 at each level | **20** at the top (open), 0 in the partition | R8 |
-| Latency beyond the programmed delay | <= 23 cycles, fixed | 22 cycles, spread 0 | R8 bench |
-| Loop update overhead | <= 2,000 cycles | 1,280 cycles | R8 bench |
-| REVISION register | 0x00000200, read-only | read in the bench; `equiv` and `rtl` pass against release 2.0's RTL | R8 |
-| Spare cells: fewest flip-flops, nearest group, fix of 50 gates and 10 flip-flops | 2; 150 um; 300 um | 4 at both levels; 106.4 / 133.6 um; 289.5 / 266.1 um (partition / top) | R8, `make rel20-spare-reach` |
-| Partition starting utilisation, die areas | 54%; locked | release 1.2's core and dies | R8 |
-| Static IR drop, partition / top share | <= 1.0% / 2.0% | 0.112% / 0.983% | R8 |
-| VDDA drop and strap current density | <= 2.0%, DC limit | 0.106% at 70 mA, 0.875 mA/um (own check) | R8, VDDA check |
-| DRC, LVS, slew and capacitance | clean, none over | clean at both levels | R8 |
-| Antenna ratio, strict reading of the kit's deck | <= 200, up to 220 may stand | no gate over 200 (release 1.2: two at 201.3) | R8, strict antenna check |
-| Scan chains | <= 1,000 flip-flops | 13 chains at the top, the longest 755; all shift through; spare flip-flops off the chains | R8, scan shift |
-| Mutants caught | top 26 of 30, partition bars | top 26 of 30, control 19 of 20; partition 29 of 30, 19 of 20 | R8 |
-| Liberty views against flat port timing | within 0.05 ns | partition within 0.002 ns, top within 0.003 ns, at slow, typical and fast, functional and shift mode | R8, hand-off check |
-| Cells, partition / top's own (estimates 16,000 / 14,000) | estimate | 12,300 / 17,818 synthesized; 14,319 / 23,482 placed with 648 / 2,106 spare cells | R8 |
+| Core clock, setup, slow corner with OCV | slack >= +0.10 ns | partition +0.312 ns; top +0.460 ns | R10 |
+| Hold, fast corner | slack >= +0.03 ns | partition +0.073 ns; top +0.071 ns | R10 |
+| AXI4-Lite clock, 61.44 MHz, and its crossings | slack >= 0 | every setup and hold item of both clocks passes; crossings pass | R10 |
+| PHY port, 5.29 ns each way, flat with parasitics | slack >= 0 | +1.659 ns from the PHY, +0.528 ns into it (slow) | R10, project checks |
+| Whole design flat, both levels, three corners, both modes | slack >= 0 | functional setup +0.343 ns (slow), hold +0.071 ns (fast) [0.1.4: +0.304, +0.046]; **shift mode, slow: -0.485 ns** [0.1.4: **-0.526 ns**] on `rst_n` through both reset bypasses into the partitions (open); the other five sessions pass with each revision | R10, `make rel20-flat-report` |
+| `clk_core` spread over all flip-flops, flat, slow | <= 0.35 ns | 0.336 ns (top's own 0.336 ns, each partition's 0.135 ns) | R10, `make clock-spread` |
+| PHY clock pin against its interface flops | 100 ps | +33 ps (slow) | R10, `make clock-spread` |
+| Power at the workload | top <= 243.4 mW | 231.55 mW, digital 123.55 mW; partition 21.95 mW | R10 |
+| Top's placed cells, spares aside | <= 21,460 | 21,332 | R10, `make measure` |
+| Partition's cell area, spares aside | <= 227,633 um2 | 215,832 um2 | R10, `make measure` |
+| Global routing overflow | 0 at each level | **20** at the top (open), 0 in the partition | R10 |
+| Latency beyond the programmed delay | <= 23 cycles, fixed | 22 cycles, spread 0 | R10 bench |
+| Loop update overhead | <= 2,000 cycles | 1,280 cycles | R10 bench |
+| REVISION register | 0x00000200, read-only | read in the bench; `equiv` and `rtl` pass against release 2.0's RTL | R10 |
+| `SITE_ENABLE` change | whole timeline values, as `DELAY` | partition bench tests `enable` (56 changes, at least eight at each cycle of the period) and `disabled`, every word compared | R10 bench |
+| Spare cells: fewest flip-flops, nearest group, fix of 50 gates and 10 flip-flops | 2; 150 um; 300 um | 4 at both levels; 106.0 / 131.1 um; 290.3 / 266.3 um (partition / top) | R10, `make rel20-spare-reach` |
+| Partition starting utilisation, die areas | 54%; locked | release 1.2's core and dies: 686,562 and 4,300,937 um2 | R10 |
+| Floorplan and scan targets: channels, corridor, PHY halo and wires, pin sides, orientations, SRAM rows, layers, chains | as specified | every item passes on both routed levels (channels 49.98 um, corridor 40.74 um, 0 wires over the PHY) | R10, `make rel20-floorplan` |
+| Static IR drop, partition / top share | <= 1.0% / 2.0% | 0.095% / 0.983% | R10 |
+| VDDA drop and strap current density | <= 2.0%, DC limit | 0.106% at 70 mA, 0.875 mA/um (own check) | R10, VDDA check |
+| DRC, LVS, slew and capacitance | clean, none over | clean at both levels | R10 |
+| Antenna ratio, strict reading of the kit's deck | <= 200, up to 220 may stand | no gate over 200 | R10, strict antenna check |
+| Scan chains | <= 1,000 flip-flops | 13 chains at the top, the longest 788 (partition) and 755 (top); all shift through; spare flip-flops off the chains | R10, scan shift, floorplan check |
+| Mutants caught | top 26 of 30, partition bars | top 26 of 30, control 19 of 20; partition 29 of 30, control 18 of 20 (bar 14) | R10 |
+| Liberty views against flat port timing | within 0.05 ns | partition within 0.002 ns, top within 0.004 ns, at slow, typical and fast, functional and shift mode | R10, hand-off check |
+| Cells, partition / top's own (estimates 16,000 / 14,000) | estimate | 12,626 / 17,818 synthesized; 14,639 / 23,438 placed with 648 / 2,106 spare cells | R10 |
 
 Release 1.2, figures of run R3 (release 1.2's layout, commit 8c97e2f; the partition is
 release 1.1's), which run R5 (commit 3413765) rebuilt byte for byte with the
@@ -400,21 +419,33 @@ the partition 877.44 x 782.46 um (specification, section 8.2).
 
 ## Open items
 
-- Release 2.0's flat `clk_core` spread: 0.374 ns against 0.35 ns (run R8);
-  four attempts in `signoff/pending` (`release_2_0.clock_spread`). The
-  working run Q6 met it at 0.313 ns, the release runs did not.
+- Release 2.0's flat reset in shift mode: -0.526 ns at the slow corner
+  with Liberty 0.1.4 and -0.485 ns with 0.1.3 (run R10, `make
+  rel20-flat-report`; `release_2_0.flat_shift_reset` in `signoff/pending`).
+  The scan-mode bypass of the reset synchronizers is timed by neither flow,
+  since the flow's constraints hold `scan_mode` at 0; sign-off passes it
+  against the partition's 16 ns shift budget. No attempt was made after R10.
 - Release 2.0's global routing at the top: 20 overflows in the row along
   the PHY's north edge, as in every release (`release_2_0.global_route_overflow`
   in `signoff/pending`, four attempts in release 2.0); detailed routing ends
   clean. The partition routes with none.
 - Release 2.0's flow balances the clock on placement parasitics and then
   corrects only by cell sizes on the routed top; routed arrivals moved up to
-  0.2 ns from the estimate (run R7), which is what leaves the spread open.
+  0.2 ns from the estimate (run R7). The flat spread met its target in R10
+  (0.336 ns) but not in R7 and R8 (0.387 and 0.374 ns) with the same flow,
+  so its margin depends on the run.
+- Partition mutants 6 and 92 (control) survive in release 2.0's draw, with
+  control 102 of R4: each changes a register that legal lane and timeline
+  inputs never expose (a held word toggles for exactly one cycle; `plan_u`
+  is taken at the next tick either way), so no test was written for them.
+- The unit testbench of `ulta_farrow` (`make unit`) tests release 1.0's
+  pipeline, whose enable acts at once; release 2.0's Farrow is tested by the
+  partition bench only.
 - Top parasitics: the eight serial lane nets carry no wire, since each port
   lies on its PHY pin at the die edge, and sign-off's parasitics check
   counts them as unannotated. This stands as a limit of the command (a
-  `tool:` row), tried again with signoff 1.6d in R1, R2, R3, R5, R6, R7 and
-  R8 and once more on R3's databases after R3, with the same result; `make
+  `tool:` row), tried again with signoff 1.6d in R1, R2, R3, R5, R6, R7,
+  R8, R10 and R11 and once more on R3's databases after R3, with the same result; `make
   phy-keepout` checks instead that each port overlaps its PHY pin. It was
   the only reason release 1.1's top was not signed off; release 1.2's top
   is open on one more `tool:` row, `cells_added` (section Release 1.2).
@@ -525,8 +556,9 @@ testbenches, then release 2.0's bench, coverage and mutants at both levels,
 its four-state check, its `LOCK_LOST` and `REVISION` faults, and its early
 checks: the partition's flow through placement with `signoff --early` on
 it, and `signoff --early` on the top synthesized with the partition as a
-black box. The same checks of releases 1.0, 1.1 and 1.2, whose sources no
-longer change, run in `make function-1x`, which `make signoff` calls.
+black box, and the floorplan and scan check of the placed partition with
+its damaged copy. The same function checks of releases 1.0, 1.1 and 1.2
+run in `make function-1x`, outside CI and `make signoff`.
 Other targets:
 
 | Target | Does |
@@ -539,13 +571,14 @@ Other targets:
 | `make eco-top-synth`, `eco-top-gds` | release 1.1's top: synthesis of its RTL (for equivalence), then the REVISION patch and spare groups on release 1.0's routed top, and GDS |
 | `make rel12-sources`, `rel12-bench`, `rel12-coverage`, `rel12-mutants`, `rel12-xcheck`, `rel12-faults` | release 1.2's patched sources, its bench, coverage, mutants, four-state check and ten LOCK_LOST faults, each of which the bench must fail |
 | `make rel12-top-synth`, `rel12-top-gds`, `rel12-new-cells` | release 1.2's RTL synthesized for equivalence, the metal ECO on release 1.1's top and GDS, and the database comparison of cells |
-| `make signoff` | release 2.0 at both levels from the sources, the top's two repair rounds, `signoff --record` at each level, the project checks, `clock-spread`, `rel20-spare-reach` and `function-1x` |
+| `make signoff` | release 2.0 at both levels from the sources, the top's two repair rounds, `signoff --record` at each level, the project checks, `rel20-floorplan`, `clock-spread` and `rel20-spare-reach` |
 | `make rel20-site-place` ... `rel20-site-views`, `rel20-top-synth` ... `rel20-top-eco-gds` | release 2.0's stages at each level (`flow/release_2_0/`) |
 | `make rel20-bench`, `rel20-coverage`, `rel20-mutants`, `rel20-xcheck`, `rel20-faults`, `rel20-early` | release 2.0's function checks and early checks (CI) |
 | `make clock-spread` | flat `clk_core` arrival over all flip-flops of both levels at the slow corner, against 0.35 ns, and the PHY clock pin against its port flip-flops; a partition whose register tree starts at a delay cell must fail |
 | `make rel20-spare-reach` | spare groups of both levels: fewest flip-flops, nearest group and the reach of a fix of 50 gates and 10 flip-flops; a fix of 200 flip-flops must fail |
 | `make measure` | cells by kind and sign-off's power by group and unit of one release's layouts (release 1.2's by default; release 2.0's by the `MEASURE_*` variables, `runs/r8_release.rst`); an unplaced database and a cut instance list must fail |
-| `make function-1x` | bench, coverage, mutants, four-state checks, faults and early placement of releases 1.0, 1.1 and 1.2 |
+| `make rel20-floorplan-site`, `rel20-floorplan`, `floorplan-top-case` | the floorplan and scan check (`scripts/check_floorplan.tcl`) on release 2.0's placed partition alone (CI), on both routed levels (`make signoff`), and on the damaged top; each with a damaged case that must fail |
+| `make function-1x` | bench, coverage, mutants, four-state checks, faults and early placement of releases 1.0, 1.1 and 1.2 (run at commit 3f401c8 and before; not in CI) |
 | `make signoff-1.2` | releases 1.0 and 1.1 from the sources, release 1.2's metal ECO, `signoff --record` on release 1.1's partition and release 1.2's top, and the project checks on release 1.2 |
 | `make signoff-1.1` | release 1.1 alone, signed off with its own configurations |
 | `make signoff-1.0` | release 1.0 alone, signed off with its own configurations |
@@ -561,16 +594,17 @@ Other targets:
 | `make flat-report` | flat timing of both levels at slow, typical and fast, each corner and mode in a session of its own, with sign-off's parasitics; `FLAT_CELL_LIB_DIR` picks the standard-cell Liberty (default: the kit's revision 0.1.4); all six sessions run, and the target fails after them if one failed |
 
 To rebuild release 2.0 from committed files alone, from a clean checkout
-with an empty `build/` (as run R8 did):
+with an empty `build/` (as run R10 did):
 
-    make signoff      # release 2.0 at both levels, sign-off of each, project checks, clock spread, spare reach, function-1x
+    make signoff      # release 2.0 at both levels, sign-off of each, project checks, floorplan check, clock spread, spare reach
     make handoff      # hand-off views of both modes and their check
     make rel20-flat-report
     signoff run signoff/ulta_site_2_0.toml --release --out build/signoff/release_site_2_0
     signoff run signoff/ulta_top_2_0.toml --release --out build/signoff/release_top_2_0
 
-To rebuild release 1.2 (times of run R3; runs R6 and R8's companion
-rebuild took 116 and 115 minutes on the present machine):
+To rebuild release 1.2, at commit 3f401c8 (times of run R3; runs R6 and
+R8's companion rebuild took 116 and 115 minutes, and run R11 at 3f401c8,
+beside release 2.0's runs, 216 minutes):
 
     make signoff-1.2  # releases 1.0 and 1.1, the metal ECO, sign-off of each level, project checks (92 min)
     make handoff HANDOFF_SITE_RESULTS=build/ulta_site/results/ihp-sg13g2/ulta_site/release_1_1 \
@@ -586,9 +620,9 @@ Release 1.1 alone is signed off by `make signoff-1.1` and release 1.0 by
 settings with `HANDOFF_TOP_VARIANT=release_1_1 HANDOFF_TOP_CONFIG=signoff/ulta_top_eco.toml`
 and `eco-top-gds` last in `HANDOFF_BUILD` for release 1.1's top.
 
-Release 1.0 is rebuilt by the same `make signoff`, whose first stages give
-its databases byte for byte as in R1 (the partition's `base` and the top's
-`eco2` flow variants, with the partition's views in
+Release 1.0 is rebuilt by the first stages of `make signoff-1.2`, which
+give its databases byte for byte as in R1 (the partition's `base` and the
+top's `eco2` flow variants, with the partition's views in
 `build/ulta_site/views/`), or alone with `make signoff-1.0`, whose
 configurations are `signoff/ulta_site.toml` and `signoff/ulta_top.toml`.
 Release 1.0's stages read only the frozen `rtl/`, `model/`, `tb/` and flow
