@@ -132,7 +132,8 @@ stay in the tree outside `make signoff` and CI. They run at commit
 byte-equal to run R5, with the verdicts of section Release 1.2; from
 342445a their partition floorplan stage reruns, since its script gained
 the `ULTA_SITE_CORE` setting, which they leave unset. CI (`.ci/run` in a
-clean clone with an empty HOME) passed at commit 342445a in 25.5 minutes.
+clean clone with an empty HOME) passed at commit 342445a in 25.5 minutes
+and at 84fae3b in 21.4 minutes; the later commit changes only this line.
 
 ## Release 1.2
 
