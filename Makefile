@@ -419,8 +419,9 @@ include scripts/measure.mk
 # ----------------------------------------------------------------------------
 
 # Release 2.0: both levels from the sources, the top's repair round, the
-# sign-off command at each level, the project's own checks, the floorplan
-# check, the flat clock spread and the spare cells. Each part runs whatever
+# sign-off command at each level, the project's own checks, the flat report
+# with both Liberty revisions, the floorplan check, the flat clock spread and
+# the spare cells. Each part runs whatever
 # the one before gave; the target fails if any part failed. Each level's
 # figures go to runs/signoff.csv under its own name.
 SIGNOFF_OUT := build/signoff
@@ -432,6 +433,7 @@ signoff: phy-views rel20-site-gds rel20-site-views rel20-top-synth rel20-top-eco
 	$(SIGNOFF) run signoff/ulta_top_2_0.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/ulta_top_2_0 || status=1; \
 	$(MAKE) --no-print-directory project-checks TOP_FINAL=$(REL20_TOP_FINAL) SITE_FINAL=$(REL20_SITE_RESULTS) \
 	  CHECKS_BUILD=build/checks_2_0 || status=1; \
+	$(MAKE) --no-print-directory rel20-flat-report || status=1; \
 	$(MAKE) --no-print-directory rel20-floorplan || status=1; \
 	$(MAKE) --no-print-directory clock-spread || status=1; \
 	$(MAKE) --no-print-directory rel20-spare-reach || status=1; \

@@ -27,10 +27,14 @@ set_max_fanout 8 [current_design]
 # Test pins
 # ----------------------------------------------------------------------------
 
-# Functional mode holds scan off. scan_mode is 0 in the flow too, because
-# its reset bypass is timed in shift at 40 ns. The flow leaves scan_en free,
-# so that the shift paths get hold repair as well.
-set_case_analysis 0 [get_ports scan_mode]
+# Functional mode holds scan off. The flow leaves scan_en free, so that the
+# shift paths get hold repair as well, and leaves scan_mode free, so that it
+# times rst_n through the reset synchronizer's bypass (see Flow only). The
+# timing views hold scan_mode at 0 as sign-off does.
+set view_session [info exists ::env(ULTA_ABSTRACT)]
+if {$signoff_session || $view_session} {
+  set_case_analysis 0 [get_ports scan_mode]
+}
 if {$signoff_session} {
   set_case_analysis 0 [get_ports scan_en]
 }
@@ -58,10 +62,12 @@ set_input_delay {*}$outside -min 0.0 [get_ports {lane_* tl_* cfg_*}]
 set_input_delay {*}$outside -max 4.0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
-# Scan
-set_input_delay {*}$outside -max 4.0 [get_ports {scan_en scan_mode scan_in*}]
+# Scan: the top's scan ports keep 40% of the period outside the top, and
+# the top's buffers to this pin take up to 2.0 ns more
+set scan_outside [expr {0.4 * 8.138 + 2.0}]
+set_input_delay {*}$outside -max $scan_outside [get_ports {scan_en scan_mode scan_in*}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_mode scan_in*}]
-set_output_delay {*}$outside -max 4.0 [get_ports scan_out*]
+set_output_delay {*}$outside -max $scan_outside [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # Samples and status
@@ -77,4 +83,14 @@ set_output_delay {*}$outside -min 0.0 [get_ports {smp_* sts_*}]
 # only its hold here.
 if {!$signoff_session} {
   set_false_path -setup -from [get_ports scan_en]
+}
+# The free scan_mode selects rst_n past the reset synchronizer to every
+# register's reset pin, so the flow times that bypass here: from rst_n's
+# 4.0 ns outside to each reset pin within the period, which holds the
+# partition's share of the top's shift-mode reset bound (4.138 ns from this
+# pin, constraints of shift mode) with the clock uncertainty to spare.
+# scan_mode itself stays at one value in each mode, so only its hold is
+# repaired.
+if {!$signoff_session && !$view_session} {
+  set_false_path -setup -from [get_ports scan_mode]
 }

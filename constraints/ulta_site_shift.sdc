@@ -32,7 +32,8 @@ set_case_analysis 1 [get_ports {scan_en scan_mode}]
 # Partition ports
 # ----------------------------------------------------------------------------
 
-# Every port gets 40% of the 40 ns shift period outside the partition
+# Every data port gets 40% of the 40 ns shift period outside the partition.
+# The scan ports get 2.0 ns more and the reset its share of the top's bound.
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
@@ -42,14 +43,19 @@ set outside [at_mean_arrival clk_core]
 set_input_delay {*}$outside -max 16.0 [get_ports {lane_* tl_* cfg_*}]
 set_input_delay {*}$outside -min 0.0 [get_ports {lane_* tl_* cfg_*}]
 
-# Reset
-set_input_delay {*}$outside -max 16.0 [get_ports rst_n]
-set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+# Reset: scan_mode bypasses the reset synchronizer, so rst_n reaches every
+# register directly and stays asynchronous, as at the top. The top bounds
+# its rst_n port to every register at one clk_core period (8.138 ns) and
+# takes 4.0 ns of it up to this pin, which leaves the partition 4.138 ns.
+set_max_delay 4.138 -ignore_clock_latency -from [get_ports rst_n]
+# No hold requirement on an asynchronous reset, as at the top's port
+set_false_path -hold -from [get_ports rst_n]
 
-# Scan
-set_input_delay {*}$outside -max 16.0 [get_ports {scan_en scan_mode scan_in*}]
+# Scan: the top's scan ports keep 16.0 ns outside the top, and the top's
+# buffers to this pin take up to 2.0 ns more
+set_input_delay {*}$outside -max 18.0 [get_ports {scan_en scan_mode scan_in*}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_mode scan_in*}]
-set_output_delay {*}$outside -max 16.0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 18.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # Samples and status

@@ -35,26 +35,56 @@ Lane word         ``lane_*``                       in         4.0        0.0
 Timeline          ``tl_*``                         in         4.0        0.0
 Configuration     ``cfg_*``                        in         4.0        0.0
 Reset             ``rst_n``                        in         4.0        0.0
-Scan              ``scan_en``, ``scan_mode``,      in         4.0        0.0
+Scan              ``scan_en``, ``scan_mode``,      in         5.256      0.0
                   ``scan_in``
 Samples           ``smp_*``                        out        4.0        0.0
 Status            ``sts_*``                        out        4.0        0.0
-Scan              ``scan_out``                     out        4.0        0.0
+Scan              ``scan_out``                     out        5.256      0.0
 ================  ===============================  =========  =========  =========
 
-``rst_n`` feeds only the partition's reset synchronizer, so its budget
-holds the recovery and removal checks of that synchronizer's two
-registers. ``scan_en`` reaches the scan enable of every flip-flop, and
+``rst_n`` feeds the partition's reset synchronizer, so in functional mode
+its budget holds the recovery and removal checks of that synchronizer's
+two registers. ``scan_en`` reaches the scan enable of every flip-flop, and
 ``scan_in`` and ``scan_out`` the first and last flip-flop of each chain.
+
+The scan ports are not driven or captured by the top's flip-flops: they
+pass between the top's own scan ports and the partition through the top's
+buffers alone. The top's constraints give those ports 40% of the period
+outside the top (3.256 ns), and the top's buffers over about 1 mm take up
+to 2.0 ns more, so the partition's scan budget is 3.256 + 2.0 = 5.256 ns.
 
 2. Scan shift mode
 ==================
 
 In shift mode ``scan_en`` and ``scan_mode`` are 1 and ``clk_core`` runs at
-40 ns. Every port gets 40% of the period outside the partition: 16.0 ns
-maximum and 0.0 ns minimum, in and out. ``scan_mode`` bypasses the reset
-synchronizer, so ``rst_n`` then reaches every register of the partition
-within that budget.
+40 ns. Every data port gets 40% of the period outside the partition:
+16.0 ns maximum and 0.0 ns minimum, in and out. The scan ports get 18.0 ns,
+for the same reason as in functional mode: the top's scan ports keep
+16.0 ns outside the top, and the top's buffers take up to 2.0 ns more.
+
+``scan_mode`` bypasses the reset synchronizer, so ``rst_n`` then reaches
+every register of the partition directly and is asynchronous, as at the
+top's port. The top bounds its ``rst_n`` port to every register it reaches
+at one ``clk_core`` period, 8.138 ns, with no hold check (the top's shift
+constraints). Of that bound the top takes 4.0 ns up to the partition's
+``rst_n`` pin, as it takes 4.0 ns of each period at every port in
+functional mode, so the partition keeps 8.138 - 4.0 = 4.138 ns from its pin
+to each register's reset pin, the recovery time included. The partition's
+shift constraints bound ``rst_n`` so, with ``set_max_delay 4.138
+-ignore_clock_latency`` and no hold check, and the partition's sign-off
+times it.
+
+The partition's flow reads the functional constraints. There it leaves
+``scan_mode`` free, so that ``rst_n`` reaches every reset pin through the
+synchronizer's bypass as well, from its 4.0 ns outside against the
+8.138 ns period: that is the same 4.138 ns, less the 240 ps of setup
+uncertainty and the difference between the register's clock arrival and
+the mean. The setup of ``scan_mode`` itself is not timed in the flow,
+since it keeps one value in each mode; sign-off and the timing views hold
+it at 0.
+
+The flat report (``make rel20-flat-report``) times the whole bound, the
+top's part and the partition's together, with both Liberty revisions.
 
 3. Reference and electrical conditions
 ======================================
