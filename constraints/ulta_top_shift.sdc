@@ -81,6 +81,9 @@ set_output_delay {*}$axi_edge -min 0.0  $axi_outputs
 set_max_delay 8.138 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
 # No hold requirement on an asynchronous reset
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+# The top's share of that bound up to each partition's rst_n pin, which
+# leaves the partition 4.138 ns, as the partition budgets divide it
+set_max_delay 4.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_site*/rst_n]
 
 # The shift clocks come from separate ports with no controlled phase. Chains
 # stay within one domain, and the crossings keep their functional bound.

@@ -601,8 +601,11 @@ sb_data, sb_valid, sb_ant, sb_frame         clk_core  3.3 ns output             
 ``s_axi_*``                                 clk_axi   8.9 ns input and output         16 ns
 scan_in/out 0 to 11, scan_en, scan_mode     clk_core  3.256 ns (40% of the period)    16 ns
 scan_in[12], scan_out[12]                   clk_axi   6.510 ns (40% of the period)    16 ns
-rst_n, s_axi_aresetn                        none      8.138 ns maximum delay, no      as functional
-                                                      hold check
+rst_n, s_axi_aresetn                        none      8.138 ns maximum delay, no      as functional;
+                                                      hold check                      rst_n 4.0 ns
+                                                                                      to each
+                                                                                      partition's
+                                                                                      rst_n pin
 ==========================================  ========  ==============================  =============
 
 Port delays are counted from the register nearest to the mean clock arrival

@@ -69,10 +69,12 @@ at one ``clk_core`` period, 8.138 ns, with no hold check (the top's shift
 constraints). Of that bound the top takes 4.0 ns up to the partition's
 ``rst_n`` pin, as it takes 4.0 ns of each period at every port in
 functional mode, so the partition keeps 8.138 - 4.0 = 4.138 ns from its pin
-to each register's reset pin, the recovery time included. The partition's
-shift constraints bound ``rst_n`` so, with ``set_max_delay 4.138
--ignore_clock_latency`` and no hold check, and the partition's sign-off
-times it.
+to each register's reset pin, the recovery time included. The top's shift
+constraints bound its part with ``set_max_delay 4.0 -ignore_clock_latency``
+from its ``rst_n`` port to each partition's ``rst_n`` pin, and the
+partition's bound its part with ``set_max_delay 4.138
+-ignore_clock_latency`` from that pin, each with no hold check, so that
+each level's sign-off times its own share.
 
 The partition's flow reads the functional constraints. There it leaves
 ``scan_mode`` free, so that ``rst_n`` reaches every reset pin through the
