@@ -82,7 +82,9 @@ set_max_delay 8.138 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}
 # No hold requirement on an asynchronous reset
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
 # The top's share of that bound up to each partition's rst_n pin, which
-# leaves the partition 4.138 ns, as the partition budgets divide it
+# leaves the partition 4.138 ns, as the partition budgets divide it. Read
+# with the partitions flat, those pins are hierarchical and no endpoint, so
+# this line then matches nothing and the 8.138 ns bound holds the whole path.
 set_max_delay 4.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_site*/rst_n]
 
 # The shift clocks come from separate ports with no controlled phase. Chains

@@ -171,7 +171,9 @@ foreach side {max min} {
 # clk_core arrival at that partition's flip-flops to the arrival at its pin
 # (inputs), or from the arrival at its pin to the capture requirement
 # (outputs). For an output that is period + mean - uncertainty - slack -
-# arrival in setup, and slack - (arrival - mean - uncertainty) in hold.
+# arrival in setup, and slack - (arrival - mean - uncertainty) in hold. In
+# shift mode rst_n is asynchronous, and its time outside counts from the
+# top's rst_n port, against the top's 4.0 ns share of its bound.
 set period [get_property [get_clocks clk_core] period]
 set uncertainty {max 0.24 min 0.05}
 set groups {
@@ -234,7 +236,9 @@ foreach {group direction patterns} $groups {
     }
     lassign $boundary site pin time
     set mean [dict get $mean_arrival $site]
-    if {$direction eq "in"} {
+    if {$mode eq "shift" && $group eq "reset"} {
+      set outside $time
+    } elseif {$direction eq "in"} {
       set outside [expr {$time - $mean}]
     } else {
       if {$side eq "max"} {
