@@ -67,7 +67,9 @@ set_load 0.01 [all_outputs]
 
 # The top holds both test pins in either mode and has no hold check on the
 # resets. The partition's functional view is written as its flow sees it,
-# with scan_en free and its setup left to shift mode.
+# with scan_en free and its setup left to shift mode. In shift mode the
+# partition's rst_n bypasses its synchronizer and has no hold check, as in
+# its shift constraints.
 if {$block eq "ulta_top"} {
   set_case_analysis $test_value [get_ports {scan_en scan_mode}]
   set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
@@ -76,6 +78,7 @@ if {$block eq "ulta_top"} {
   set_false_path -setup -from [get_ports scan_en]
 } else {
   set_case_analysis $test_value [get_ports {scan_en scan_mode}]
+  set_false_path -hold -from [get_ports rst_n]
 }
 
 # ----------------------------------------------------------------------------
