@@ -234,7 +234,7 @@ the same form as the findings above.
      - Routed and extracted, the top's flip-flops spread over 0.421 ns against 0.304 ns on placement parasitics, and the PHY clock pin is 0.154 ns late behind an sg13g2_buf_4 whose wire runs 830 um round the PHY's north edge (run Q5)
      - medium
      - The PHY's own clock buffer is sg13g2_buf_8; each repair round on the routed top reads sign-off's extraction and gives the next size up to the topmost buffer of each late subtree and to buffers whose loads slew over 0.15 ns, sizes the PHY's buffer while its pin stands over 0.05 ns from its port flip-flops, and sizes each partition's clock tap buffer while its window's middle stands over 0.04 ns from the median (flow/release_2_0/top_eco.tcl)
-     - make clock-spread on both layouts flat: the PHY pin passes (+0.013 ns, run R8); the flat spread stays open at 0.374 ns (signoff/pending)
+     - make clock-spread on both layouts flat: the PHY pin passes (+0.013 ns, run R8); the flat spread met 0.35 ns in run R10 (0.336 ns) and is open in run R12 at 0.453 ns, where four leaves behind one balancing relay arrive early (signoff/pending)
    * - E10
      - Groups placed by nearest-group reach alone leave a 50-gate and 10 flip-flop fix 534.4 um away in the strip east of the PHY's halo (run Q5)
      - medium
@@ -250,3 +250,8 @@ the same form as the findings above.
      - medium
      - The repair rounds on the routed top aim at 0.35 ns of setup slack in place of 0.05 ns (flow/release_2_0/release_2_0.mk)
      - make rel20-flat-report with both Liberty revisions, three corners and both modes
+   * - E13
+     - In shift mode ``rst_n`` reaches every partition register through both reset synchronizers' bypass, and only the top's 8.138 ns bound on its port holds that path: no budget gave either level its part, the flow held ``scan_mode`` at 0, and a new layout of the partition used 4.95 ns behind its pin (run R10, flat slack -0.526 ns at the slow corner)
+     - high
+     - The top keeps 4.0 ns up to each partition's ``rst_n`` pin and the partition 4.138 ns behind it, each bound in its own shift constraints; the partition's flow leaves ``scan_mode`` free so that it times the bypass; the scan ports' budgets allow for the top's buffers (partition budgets, sections 1 and 2)
+     - sign-off's slack check in shift mode at both levels; make rel20-flat-report with both Liberty revisions, run by make signoff (run R12: +1.734 ns with Liberty 0.1.4, +1.773 ns with 0.1.3)

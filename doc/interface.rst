@@ -87,8 +87,11 @@ pins and connect straight to ``u_phy``. Lane *i* carries site *i*.
 ==================
 
 Every partition port is registered inside the partition. The top drives the
-inputs from flip-flops and captures the outputs in flip-flops, and each side
-has half of the period (the partition budgets).
+data inputs from flip-flops and captures the outputs in flip-flops, and each
+side has about half of the period. The scan ports pass between the top's
+scan ports and the partition through the top's buffers, and in shift mode
+``rst_n`` reaches the partition's registers past its synchronizer; the
+partition budgets give each port's figure.
 
 ==================  ====  =====  =========================================================
 Port                Dir   Width  Description

@@ -74,7 +74,10 @@ constraints bound its part with ``set_max_delay 4.0 -ignore_clock_latency``
 from its ``rst_n`` port to each partition's ``rst_n`` pin, and the
 partition's bound its part with ``set_max_delay 4.138
 -ignore_clock_latency`` from that pin, each with no hold check, so that
-each level's sign-off times its own share.
+each level's sign-off times its own share. The top times the partition by
+its functional view, whose ``rst_n`` setup arc widens the top's 4.0 ns by
+up to a few tenths of a nanosecond (section 4); the flat report holds the
+whole 8.138 ns.
 
 The partition's flow reads the functional constraints. There it leaves
 ``scan_mode`` free, so that ``rst_n`` reaches every reset pin through the
@@ -105,94 +108,80 @@ included.
 4. Budgets against the built design
 ===================================
 
-The budgets are checked against the partition's own sign-off run (S5) and
-against the flat timing of the top of run T5 with four copies of that
-partition, both with the sign-off parasitics of each corner. For the flat
-design the time outside the partition is measured, as the budget counts
-it, from the mean ``clk_core`` arrival at that partition's flip-flops to
-the data's arrival at its pin (inputs), or from the data's arrival at its
-pin to the top's capture requirement (outputs). The wire between the pin
-and the partition's first cell is counted inside for an input and outside
-for an output. Each figure is the worst over the four copies.
+The budgets are checked against the flat timing of release 2.0 as run R12
+built it, the top with four copies of the partition, with sign-off's
+parasitics of each corner (``make rel20-flat-report``). For each group the
+flat report gives the worst slack and the time the top used outside the
+partition, as the budget counts it: from the mean ``clk_core`` arrival at
+that partition's flip-flops to the data's arrival at its pin (inputs), or
+from the data's arrival at its pin to the top's capture requirement
+(outputs); for ``rst_n`` in shift mode, from the top's ``rst_n`` port to
+the partition's pin. The wire between the pin and the partition's first
+cell is counted inside for an input and outside for an output. Each figure
+is the worst over the four copies.
 
-The flat figures were read with the kit's own standard-cell Liberty,
-revision 0.1.4; run R1 (release 1.0), whose databases equal T5's and S5's,
-gives the same figures. The flow and sign-off, S5 included, read the flow
-platform's revision 0.1.3, which is faster: with it each of the 102 slacks
-that the flat report gives is equal or larger (run record R1, flat timing),
-so the tables below are the more cautious reading.
+The figures were read with the kit's own standard-cell Liberty, revision
+0.1.4. The flow and sign-off read the flow platform's revision 0.1.3, which
+is faster; the flat report passes every session with both.
 
 The functional setup figures are given in the following table. The budget
 is the maximum delay outside, and the slacks are setup or recovery slacks.
 
-=============  ======  ==========  ==========  ==========  ==========  ==========  ==========
-Group          Budget  S5 slow     S5 fast     Flat slow   Flat fast   Used slow   Used fast
-=============  ======  ==========  ==========  ==========  ==========  ==========  ==========
-Lane           4.0     2.610       3.383       5.050       6.846       1.275       0.276
-Timeline       4.0     2.545       3.359       3.948       6.328       2.112       0.391
-Configuration  4.0     2.598       3.379       4.632       6.585       1.526       0.440
-Reset          4.0     2.728       3.416       2.561       5.735       4.102       1.653
-Scan           4.0     2.584       3.380       1.828       3.540       4.677       3.552
-Samples        4.0     3.261       3.635       5.616       6.985       1.615       0.624
-Status         4.0     2.842       3.507       5.840       7.048       0.636       0.325
-Scan out       4.0     3.125       3.591       2.142       3.657       4.705       3.844
-=============  ======  ==========  ==========  ==========  ==========  ==========  ==========
+=============  ======  ==========  ==========  ============  ============
+Group          Budget  Slack slow  Slack fast  Outside slow  Outside fast
+=============  ======  ==========  ==========  ============  ============
+Lane           4.0     5.201       6.737       1.202         0.479
+Timeline       4.0     4.176       6.332       2.201         0.592
+Configuration  4.0     4.751       6.614       1.654         0.584
+Reset          4.0     3.524       6.191       3.214         1.227
+Scan           5.256   1.755       3.513       4.640         3.760
+Samples        4.0     6.177       7.181       1.043         0.438
+Status         4.0     5.678       7.082       0.635         0.250
+Scan out       5.256   1.965       3.618       4.877         3.884
+=============  ======  ==========  ==========  ============  ============
 
 The functional hold figures are given in the following table. The budget
 is the minimum delay outside, and the slacks are hold or removal slacks.
 
-=============  ======  ==========  ==========  ==========  ==========  ==========  ==========
-Group          Budget  S5 slow     S5 fast     Flat slow   Flat fast   Used slow   Used fast
-=============  ======  ==========  ==========  ==========  ==========  ==========  ==========
-Lane           0.0     0.701       0.261       0.901       0.276       0.077       -0.056
-Timeline       0.0     0.704       0.262       1.346       0.440       0.335       0.074
-Configuration  0.0     0.697       0.257       0.985       0.254       0.126       -0.048
-Reset          0.0     0.720       0.263       3.502       1.364       2.444       0.991
-Scan           0.0     0.756       0.269       1.220       0.484       0.152       0.040
-Samples        0.0     0.425       0.152       0.493       0.207       0.256       0.144
-Status         0.0     0.429       0.152       0.660       0.254       0.327       0.164
-Scan out       0.0     0.448       0.165       1.064       0.366       0.676       0.254
-=============  ======  ==========  ==========  ==========  ==========  ==========  ==========
+=============  ======  ==========  ==========  ============  ============
+Group          Budget  Slack slow  Slack fast  Outside slow  Outside fast
+=============  ======  ==========  ==========  ============  ============
+Lane           0.0     0.966       0.348       0.128         0.036
+Timeline       0.0     1.326       0.487       0.361         0.126
+Configuration  0.0     0.991       0.357       0.161         0.047
+Reset          0.0     2.388       0.889       1.448         0.539
+Scan           0.0     1.034       0.427       0.101         0.020
+Samples        0.0     0.418       0.142       0.160         0.072
+Status         0.0     0.482       0.177       0.235         0.111
+Scan out       0.0     1.049       0.395       0.581         0.269
+=============  ======  ==========  ==========  ============  ============
 
-The shift mode setup figures are given in the following table. Hold in
-shift gives the same figures as in functional mode at both levels, except
-that the flat reset has no hold check, because the top's ``rst_n`` port
-carries none.
+The shift mode setup figures are given in the following table. The reset's
+budget is the top's 4.0 ns share of its 8.138 ns bound, counted from the
+top's port, and its slack is that of the whole bound. Hold in shift gives
+the same figures as in functional mode, except that the reset has no hold
+check in shift mode.
 
-=============  ======  ==========  ==========  ==========  ==========  ==========  ==========
-Group          Budget  S5 slow     S5 fast     Flat slow   Flat fast   Used slow   Used fast
-=============  ======  ==========  ==========  ==========  ==========  ==========  ==========
-Lane           16.0    22.472      23.245      36.912      38.708      1.275       0.276
-Timeline       16.0    22.407      23.221      35.809      38.190      2.112       0.391
-Configuration  16.0    22.460      23.241      36.495      38.447      1.526       0.440
-Reset          16.0    19.422      22.136      0.152       5.111       1.300       0.385
-Scan           16.0    22.446      23.242      20.946      22.658      17.421      16.296
-Samples        16.0    23.123      23.497      37.478      38.847      1.615       0.624
-Status         16.0    22.704      23.369      37.703      38.910      0.636       0.325
-Scan out       16.0    22.987      23.453      21.260      22.775      17.449      16.589
-=============  ======  ==========  ==========  ==========  ==========  ==========  ==========
+=============  ======  ==========  ==========  ============  ============
+Group          Budget  Slack slow  Slack fast  Outside slow  Outside fast
+=============  ======  ==========  ==========  ============  ============
+Lane           16.0    37.063      38.599      1.202         0.479
+Timeline       16.0    36.039      38.194      2.201         0.592
+Configuration  16.0    36.613      38.476      1.654         0.584
+Reset          4.0     1.734       5.683       3.081         1.193
+Scan           18.0    20.873      22.631      17.384        16.504
+Samples        16.0    38.039      39.043      1.043         0.438
+Status         16.0    37.540      38.944      0.636         0.250
+Scan out       18.0    21.083      22.736      17.621        16.628
+=============  ======  ==========  ==========  ============  ============
 
-Every functional data group uses less than 2.2 ns of its 4.0 ns, and every
-flat slack is positive. The budgets and the flat result disagree in four
-places:
-
-* Scan in and scan out use 4.7 ns in functional mode and 17.4 ns in shift,
-  above 4.0 and 16.0 ns. The scan chains pass between the top's scan ports
-  and the partitions through the top's buffers alone, and those ports have
-  40% of the period outside the block (3.256 ns and 16.0 ns) by the top's
-  own constraints. The flat paths still close, by 1.83 ns and 20.9 ns,
-  because the partition's first and last scan flip-flops sit next to their
-  ports.
-* Reset uses 4.10 ns at the slow corner in functional mode. The top's reset
-  synchronizer drives all four partitions over about 1 mm. The flat
-  recovery check of each partition's own synchronizer closes by 2.56 ns.
-* In shift mode ``scan_mode`` bypasses the synchronizers, and ``rst_n``
-  reaches every partition register from the top's port under the top's
-  8.138 ns bound, not under a clock budget. That bound, not the partition's
-  16.0 ns, is the binding one, and it leaves 0.152 ns at the slow corner.
-  Its "used" figure is counted from the port, not from a clock edge.
-* The lane and configuration inputs reach the partition up to 0.056 ns
-  before the partition's mean clock arrival at the fast corner, below the
-  0.0 ns minimum. The top's launch flip-flops are clocked early against the
-  partition, and the wire is short at that corner. The partition's input
-  hold margin (0.26 ns in S5) covers it, and the flat hold slack is 0.254 ns.
+Every group stays within its budget at both corners, and every flat slack
+is positive. The worst flat reset path in shift mode takes 3.081 ns from
+the top's port to ``u_site3/rst_n`` and 2.997 ns from there to its
+register's reset pin, with 0.326 ns of recovery time, against 8.138 ns.
+The partition's own sign-off in the same run times its part at 2.916 ns
+against its 4.138 ns (slack +0.897 ns, slow corner). The top's sign-off
+times its part at 3.058 ns against the 4.0 ns bound, which the partition's
+functional view widens by its own ``rst_n`` setup arc, -0.259 ns at the
+slow corner (that arc belongs to the synchronizer, not to the bypass), so
+the top's check holds its part to 4.259 ns there (slack +1.201 ns).

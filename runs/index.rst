@@ -57,6 +57,8 @@ R9      ulta_top    routing (16)     -          -         -           20 (2)    
 R10     ulta_site   PASS (17)        +0.312     0         +0.073      0          0           227,676       r10_release.rst
 R10     ulta_top    OPEN (17)        +0.460     0         +0.071      20 (2)     0           3,666,719     r10_release.rst
 R11     ulta_top    OPEN (18)        +0.022     0         +0.087      20 (2)     0           -             r10_release.rst
+R12     ulta_site   PASS (19)        +0.307     0         +0.079      0          0           227,471       r12_release.rst
+R12     ulta_top    OPEN (19)        +0.570     0         +0.080      20 (2)     0           3,662,807     r12_release.rst
 ======  ==========  ===============  =========  ========  ==========  =========  ==========  ============  ===============================
 
 (1) Before the clock tree and before hold repair, with ideal clocks.
@@ -159,3 +161,12 @@ mode (-0.526 ns). The flat clock spread is 0.336 ns.
 (18) R11 rebuilt release 1.2 with ``make signoff-1.2`` at commit 3f401c8,
 byte-equal to R5, and tried its two ``tool:`` rows again with the same
 figures. Its slack is R3's; its area was not read for this table.
+
+(19) R12 is the run of release 2.0 at commit e5985cf, with the reset
+budgets: both levels from an empty build folder, ``make signoff``, whose
+only failed step is the flat clock spread (0.453 ns against 0.35 ns), the
+hand-off at f5a8a96 and ``--release`` at each level. The flat report
+passes every session with both Liberty revisions (shift-mode reset
++1.734 ns). The partition is signed off; the top is open on the
+parasitics ``tool:`` row, on its 20 global-routing overflows and on the
+clock spread.
