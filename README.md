@@ -145,7 +145,8 @@ with the verdicts of section Release 1.2. At later commits their
 partition floorplan stage reruns (`ULTA_SITE_CORE`, from 342445a), and
 from ea03e29 their partition's flow and sign-off read release 2.0's
 partition constraints. CI (`.ci/run` in a clean clone with an empty HOME)
-passed at commit e5985cf in 22.6 minutes.
+passed at commit e5985cf in 22.6 minutes and at 23229dc (documents and
+run records) in 22.2 minutes; the later commit changes only this line.
 
 ## Release 1.2
 
