@@ -31,6 +31,18 @@
 #   placement parasitics, and routed they lay 0.22 ns apart (u_site2 at
 #   2.598 ns, u_site3 at 2.821 ns on average, run R7), which set the flat
 #   spread at 0.387 ns.
+# - slows each subtree whose flip-flops all arrive before the median, and
+#   more than ULTA_REL20_CLOCK_WINDOW before it on average, by a delay
+#   element put in front of its topmost clock buffer: of a buffer and the
+#   three delay cells, the one that brings the subtree's mean arrival
+#   nearest the median, where no flip-flop below it then arrives after the
+#   top's latest one and the element's loads slew within
+#   ULTA_REL20_CLOCK_SLEW. The balancing step places its relays on
+#   placement parasitics, so routing can leave a relay's subtree early; a
+#   smaller leaf buffer there makes its flip-flops no later, and a smaller
+#   relay driver slews the relay's long wire far over the limit. A later
+#   round sizes the element of an earlier one again while its subtree lies
+#   early or late.
 # The median is that of the top's flip-flops at the slow corner. Other
 # buffers that feed a partition's clock pin are left as they are.
 
@@ -38,10 +50,17 @@ namespace eval ::rel20_eco {
   variable up   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
                  sg13g2_buf_8 sg13g2_buf_16}
   variable down {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}  ;# the PHY's alone
+  # Delay elements for an early subtree, shortest first
+  variable delays {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 }
 
 proc ::rel20_eco::is_buffer {inst} {
   return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+# A delay element that an earlier round put in front of an early subtree
+proc ::rel20_eco::is_delay {inst} {
+  return [string match *_clock_delay_* [$inst getName]]
 }
 
 proc ::rel20_eco::is_flop {inst} {
@@ -102,6 +121,106 @@ proc ::rel20_eco::mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# Slow-corner clk_core arrival (ns) at each named flip-flop, timing brought
+# up to date first
+proc ::rel20_eco::arrivals_of {flops} {
+  variable clock_pins
+  sta::worst_slack_cmd max
+  set times {}
+  foreach flop $flops {
+    set pin_times [::clock_arrival::at_vertex [lindex [[dict get $clock_pins $flop] vertices] 0] rise]
+    if {![dict exists $pin_times clk_core slow]} {
+      error "eco: no clk_core arrival at $flop/CLK"
+    }
+    lappend times [expr {[dict get $pin_times clk_core slow] * 1e9}]
+  }
+  return $times
+}
+
+# Worst slew (ns) at the loads of an instance's output
+proc ::rel20_eco::load_slew {inst} {
+  set slew 0.0
+  foreach iterm [[[output $inst] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load [$iterm getInst]
+      set slew [expr {max($slew, [get_property [get_pins "[$load getName]/[[$iterm getMTerm] getName]"] slew_max])}]
+    }
+  }
+  return $slew
+}
+
+# Slows the subtree below inst, whose flip-flops (flops) arrive at middle
+# on average: a new delay element in front of inst, or the element inst
+# itself, takes each size of the delay list in turn, timed on the
+# extraction (the element's own output net has no wire yet), and keeps the
+# one whose subtree mean lies nearest the median, where no flip-flop below
+# it arrives after latest and the element's loads slew within the limit.
+# A new element that brings the subtree no nearer is taken out again.
+proc ::rel20_eco::delay_subtree {inst flops middle median latest} {
+  variable delays
+  set block [ord::get_db_block]
+  set slew_limit $::env(ULTA_REL20_CLOCK_SLEW)
+  if {[is_delay $inst]} {
+    set cell $inst
+    set kept [[$cell getMaster] getName]
+  } else {
+    set count 0
+    while {[$block findInst "$::env(FLOW_VARIANT)_clock_delay_$count"] ne "NULL"} {
+      incr count
+    }
+    set name "$::env(FLOW_VARIANT)_clock_delay_$count"
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delays 0]] $name]
+    set branch [odb::dbNet_create $block "${name}_net"]
+    $branch setSigType CLOCK
+    $cell setLocation {*}[$inst getLocation]
+    $cell setPlacementStatus PLACED
+    $cell setSourceType TIMING
+    set in [input $inst]
+    set source [$in getNet]
+    $in disconnect
+    [$cell findITerm A] connect $source
+    [$cell findITerm X] connect $branch
+    $in connect $branch
+    set kept ""
+  }
+  set best $kept
+  set best_error [expr {abs($middle - $median)}]
+  foreach master $delays {
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    set times [arrivals_of $flops]
+    set mean [mean $times]
+    set last [tcl::mathfunc::max {*}$times]
+    set slew [load_slew $cell]
+    set error [expr {abs($mean - $median)}]
+    puts [format "eco: %s as %s: flip-flops below at %.3f ns on average, latest %.3f ns, loads slew %.3f ns" \
+      [$cell getName] $master $mean $last $slew]
+    if {$last <= $latest && $slew <= $slew_limit && $error < $best_error} {
+      set best $master
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    $in disconnect
+    [$cell findITerm A] disconnect
+    [$cell findITerm X] disconnect
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $branch
+    $in connect $source
+    puts [format "eco: no delay element brings the flip-flops below %s (%.3f ns) nearer the median" [$inst getName] $middle]
+    return 0
+  }
+  $cell swapMaster [[ord::get_db] findMaster $best]
+  if {$kept eq ""} {
+    puts [format "eco: %s (%s) put in front of %s, flip-flops below at %.3f ns, early" [$cell getName] $best [$inst getName] $middle]
+  } elseif {$kept ne $best} {
+    puts [format "eco: %s %s -> %s, flip-flops below at %.3f ns" [$cell getName] $kept $best $middle]
+  } else {
+    puts [format "eco: %s kept as %s, flip-flops below at %.3f ns" [$cell getName] $best $middle]
+    return 0
+  }
+  return 1
+}
+
 proc ::rel20_eco::resize {inst table reason} {
   set master [[$inst getMaster] getName]
   if {![dict exists $table $master]} {
@@ -127,8 +246,11 @@ proc ::rel20_eco::clock_sizes {} {
   # Arrival of every top flip-flop on clk_core, slow corner, ns
   set arrivals [dict create]
   set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  variable clock_pins [dict create]
   dict for {pin corners} [dict get $latencies clk_core] {
-    dict set arrivals [[sta::sta_to_db_inst [$pin instance]] getName] [expr {[dict get $corners slow] * 1e9}]
+    set name [[sta::sta_to_db_inst [$pin instance]] getName]
+    dict set arrivals $name [expr {[dict get $corners slow] * 1e9}]
+    dict set clock_pins $name $pin
   }
   set sorted [lsort -real [dict values $arrivals]]
   set median [lindex $sorted [expr {[llength $sorted] / 2}]]
@@ -202,7 +324,7 @@ proc ::rel20_eco::clock_sizes {} {
   # window on average
   set stats [dict create]
   foreach inst [$block getInsts] {
-    if {![is_buffer $inst] || $inst eq $phy_buffer} {
+    if {!([is_buffer $inst] || [is_delay $inst]) || $inst eq $phy_buffer} {
       continue
     }
     set net [[$inst findITerm X] getNet]
@@ -211,9 +333,11 @@ proc ::rel20_eco::clock_sizes {} {
     }
     lassign [below $net] flops macros
     set times {}
+    set timed {}
     foreach flop $flops {
       if {[dict exists $arrivals $flop]} {
         lappend times [dict get $arrivals $flop]
+        lappend timed $flop
       }
     }
     if {$macros || ![llength $times]} {
@@ -233,18 +357,22 @@ proc ::rel20_eco::clock_sizes {} {
         set slew [expr {max($slew, [get_property [get_pins "[$load getName]/[[$iterm getMTerm] getName]"] slew_max])}]
       }
     }
-    dict set stats [$inst getName] [list $inst $middle $side $slew]
+    dict set stats [$inst getName] [list $inst $middle $side $slew $timed]
   }
 
   # The topmost buffer of each late subtree takes the next size up, since
   # that moves every flip-flop below it; above a clock gate the subtree
   # goes on at the gate's own driver. A buffer whose loads slew over the
   # limit and whose flip-flops arrive at or after the median takes the next
-  # size up too. Early subtrees are left: a smaller driver on these short
-  # nets loads its own driver less and came out no later.
+  # size up too. The topmost buffer of each early subtree gets a delay
+  # element in front of it (delay_subtree), since a smaller driver on these
+  # short nets loads its own driver less and came out no later; a delay
+  # element of an earlier round whose subtree lies early or late is sized
+  # again.
   set changes {}
+  set slowed {}
   dict for {name stat} $stats {
-    lassign $stat inst middle side slew
+    lassign $stat inst middle side slew flops
     set parent_side none
     set current $inst
     while {1} {
@@ -261,7 +389,9 @@ proc ::rel20_eco::clock_sizes {} {
         break
       }
     }
-    if {$side eq "late" && $parent_side ne "late"} {
+    if {$side ne "none" && $parent_side ne $side && ([is_delay $inst] || $side eq "early")} {
+      lappend slowed [list $inst $flops $middle]
+    } elseif {$side eq "late" && $parent_side ne "late"} {
       lappend changes [list $inst $up [format "flip-flops below at %.3f ns, late" $middle]]
     } elseif {$side ne "early" && $middle >= $median && $slew > $slew_limit} {
       lappend changes [list $inst $up [format "loads slew %.3f ns, flip-flops below at %.3f ns" $slew $middle]]
@@ -271,6 +401,11 @@ proc ::rel20_eco::clock_sizes {} {
     ::rel20_eco::resize {*}$change
   }
   puts "eco: [llength $changes] clock buffers resized by arrival"
+  set delayed 0
+  foreach subtree $slowed {
+    incr delayed [::rel20_eco::delay_subtree {*}$subtree $median [lindex $sorted end]]
+  }
+  puts "eco: [llength $slowed] early subtrees or delay elements judged, $delayed delay elements added or resized"
 }
 
 if {[info commands ::ulta_eco_repair_design] eq ""} {
