@@ -220,7 +220,7 @@ $(REL20_TOP_RESULTS)/5_1_grt.odb: $(REL20_TOP_HASH)_grt.sha256 | $(REL20_TOP_RES
 # check stops on the serial lane nets, which need no wire, and
 # post_detail_route.tcl saves the database only when they are all it finds.
 $(REL20_TOP_HASH)_route.sha256: $(REL20_TOP_HASH)_grt.sha256 FORCE
-	@sha256sum $< | sha256sum > $@.tmp
+	@sha256sum $< | sed 's| $(CURDIR)/| |' | sha256sum > $@.tmp
 	$(rel20_hash)
 
 $(REL20_TOP_RESULTS)/6_final.odb: $(REL20_TOP_HASH)_route.sha256 | $(REL20_TOP_RESULTS)/5_1_grt.odb
