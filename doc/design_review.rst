@@ -233,8 +233,8 @@ the same form as the findings above.
    * - E9
      - Routed and extracted, the top's flip-flops spread over 0.421 ns against 0.304 ns on placement parasitics, and the PHY clock pin is 0.154 ns late behind an sg13g2_buf_4 whose wire runs 830 um round the PHY's north edge (run Q5)
      - medium
-     - The PHY's own clock buffer is sg13g2_buf_8; each repair round on the routed top reads sign-off's extraction and gives the next size up to the topmost buffer of each late subtree and to buffers whose loads slew over 0.15 ns, sizes the PHY's buffer while its pin stands over 0.05 ns from its port flip-flops, and sizes each partition's clock tap buffer while its window's middle stands over 0.04 ns from the median (flow/release_2_0/top_eco.tcl)
-     - make clock-spread on both layouts flat: the PHY pin passes (+0.013 ns, run R8); the flat spread met 0.35 ns in run R10 (0.336 ns) and is open in run R12 at 0.453 ns, where four leaves behind one balancing relay arrive early (signoff/pending)
+     - The PHY's own clock buffer is sg13g2_buf_8; each repair round on the routed top reads sign-off's extraction and gives the next size up to the topmost buffer of each late subtree and to buffers whose loads slew over 0.15 ns, sizes the PHY's buffer while its pin stands over 0.05 ns from its port flip-flops, and sizes each partition's clock tap buffer while its window's middle stands over 0.04 ns from the median; the topmost buffer of each early subtree gets a delay element in front of it (a buffer or one of three delay cells), the one that brings the subtree's mean arrival nearest the median without passing the latest flip-flop (flow/release_2_0/top_eco.tcl)
+     - make clock-spread on both layouts flat: the PHY pin passes (+0.035 ns) and the flat spread is 0.300 ns against 0.35 ns (run R13)
    * - E10
      - Groups placed by nearest-group reach alone leave a 50-gate and 10 flip-flop fix 534.4 um away in the strip east of the PHY's halo (run Q5)
      - medium

@@ -59,6 +59,8 @@ R10     ulta_top    OPEN (17)        +0.460     0         +0.071      20 (2)    
 R11     ulta_top    OPEN (18)        +0.022     0         +0.087      20 (2)     0           -             r10_release.rst
 R12     ulta_site   PASS (19)        +0.307     0         +0.079      0          0           227,471       r12_release.rst
 R12     ulta_top    OPEN (19)        +0.570     0         +0.080      20 (2)     0           3,662,807     r12_release.rst
+R13     ulta_site   PASS (20)        +0.307     0         +0.079      0          0           227,471       r13_release.rst
+R13     ulta_top    OPEN (20)        +0.529     0         +0.089      20 (2)     0           3,662,829     r13_release.rst
 ======  ==========  ===============  =========  ========  ==========  =========  ==========  ============  ===============================
 
 (1) Before the clock tree and before hold repair, with ideal clocks.
@@ -170,3 +172,11 @@ passes every session with both Liberty revisions (shift-mode reset
 +1.734 ns). The partition is signed off; the top is open on the
 parasitics ``tool:`` row, on its 20 global-routing overflows and on the
 clock spread.
+
+(20) R13 is the run of release 2.0 at commit 30d06a6, whose repair rounds
+on the routed top also slow early clock subtrees: ``make signoff`` on a
+copy of R12's build, from the top's repair rounds on (every earlier stage
+has R12's inputs), with every step passing, the hand-off and
+``--release`` at each level. The flat clock spread is 0.300 ns. The
+partition is signed off; the top is open on the parasitics ``tool:`` row
+and on its 20 global-routing overflows, R12's routing.

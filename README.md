@@ -11,29 +11,31 @@ against site 0 and updates their delays through a loop filter. An AXI4-Lite
 register file configures the block, and a receive PHY macro (`rxphy_x4`,
 whose views are written here) sits at the south edge.
 
-![ulta_top, release 2.0 (run R12)](runs/r12_ulta_top.png)
+![ulta_top, release 2.0 (run R13)](runs/r13_ulta_top.png)
 
-*The routed top of release 2.0 (2,574 x 1,671 um), rendered from run R12's
+*The routed top of release 2.0 (2,574 x 1,671 um), rendered from run R13's
 GDS: four partitions, four capture SRAMs in the central column and the PHY
-(a black box, blank) at the south. The partition is `runs/r12_ulta_site.png`.
+(a black box, blank) at the south. The partition, which R13 took from run
+R12, is `runs/r12_ulta_site.png`.
 Release 1.2's picture, with the cells of its metal ECO marked, is
 `runs/r3_ulta_top.png`.*
 
 ## Release 2.0
 
-**Release 2.0 is commit f5a8a96**, built and signed off by run R12
-(`runs/r12_release.rst`). It is a new build of release 1.2's function at
+**Release 2.0 is commit 30d06a6**, built and signed off by run R13
+(`runs/r13_release.rst`). It is a new build of release 1.2's function at
 both levels, for power and area, and reads 0x00000200 in `REVISION`. A
 change of `SITE_ENABLE` applies to whole timeline values, with the same
-timing as a change of `DELAY` (specification, section 5.1). R12 was one
-`make signoff NUM_CORES=8` in a clean checkout of e5985cf with an empty
-build folder (23:10 to 01:44 UTC), whose only failed step is `make
-clock-spread`; then `make handoff`, whose check passes at f5a8a96 (both
-levels' Liberty within 0.003 ns of flat port timing at three corners in
-both modes), and `signoff run --release` at each level. Commit f5a8a96
-changes only the hand-off check's reading of the partition's shift-mode
-reset, which no stage of the build reads; the commits after it change
-documents, run records, the pending list and `runs/signoff.csv`.
+timing as a change of `DELAY` (specification, section 5.1). R13 was one
+`make signoff NUM_CORES=8` in a checkout of 30d06a6 on a copy of run
+R12's build folder (03:17 to 04:59 UTC on 25 December), which reran the
+top's two repair rounds and every later step, and passed every step; then
+`make handoff`, whose check passes (both levels' Liberty within 0.003 ns
+of flat port timing at three corners in both modes), and `signoff run
+--release` at each level. Every stage before the repair rounds has the
+inputs that run R12 built from an empty build folder at e5985cf. The
+commits after 30d06a6 change documents, run records, the pending list and
+`runs/signoff.csv`.
 
 | Level | `signoff run --record` | `signoff run --release` |
 |---|---|---|
@@ -41,25 +43,23 @@ documents, run records, the pending list and `runs/signoff.csv`.
 | `ulta_top-release_2_0` (top) | SIGNOFF OPEN, 30 passed, open: parasitics | SIGNOFF FAIL, 31 passed, failed: parasitics |
 
 **The partition is signed off. The top is not**: sign-off leaves open only
-the parasitics `tool:` row of every release (section Release 1.0), and two
-of release 2.0's own targets are open: the top's global-routing overflow,
-after four attempts, and the flat `clk_core` spread, which R10 met and
-R12's new layout misses (0.453 ns against 0.35 ns). Both are rows of
-`signoff/pending`.
+the parasitics `tool:` row of every release (section Release 1.0), and one
+of release 2.0's own targets is open, the top's global-routing overflow,
+after four attempts. Both are rows of `signoff/pending`.
 
-| Target | Release 1.2 (R6) | Release 2.0 (R12) | Goal |
+| Target | Release 1.2 (R6) | Release 2.0 (R13) | Goal |
 |---|---|---|---|
-| Top `power_mw` | 258.45 mW | 229.71 mW | 243.4 |
-| Digital power (less the PHY's 108.0 mW) | 150.45 mW | 121.71 mW (-19.1%) | 135.4 |
+| Top `power_mw` | 258.45 mW | 229.72 mW | 243.4 |
+| Digital power (less the PHY's 108.0 mW) | 150.45 mW | 121.72 mW (-19.1%) | 135.4 |
 | Partition `power_mw` | 27.02 mW | 21.98 mW | |
-| Top's placed cells, spares aside | 23,332 | 21,097 (-9.6%) | 21,460 |
+| Top's placed cells, spares aside | 23,332 | 21,099 (-9.6%) | 21,460 |
 | Partition's cell area, spares aside | 227,633 um2 | 215,627 um2 | 227,633 |
-| Setup, slow, top / partition | +0.022 / +0.307 ns | +0.570 / +0.307 ns | +0.10 |
-| Hold, fast, top / partition | +0.087 / +0.057 ns | +0.080 / +0.079 ns | +0.03 |
-| Flat, Liberty 0.1.3, setup / hold, functional | +0.022 / +0.046 ns | +0.337 / +0.080 ns | 0 |
-| Flat, Liberty 0.1.4, setup / hold, functional | -0.079 / +0.020 ns | +0.314 / +0.066 ns | 0 |
-| Flat, shift mode, slow, `rst_n` to the partitions (0.1.4 / 0.1.3) | +0.152 ns (release 1.0, 0.1.4) | +1.734 / +1.773 ns | 0 |
-| `clk_core` spread, flat, slow | 0.521 ns | **0.453 ns** (open) | 0.35 |
+| Setup, slow, top / partition | +0.022 / +0.307 ns | +0.529 / +0.307 ns | +0.10 |
+| Hold, fast, top / partition | +0.087 / +0.057 ns | +0.089 / +0.079 ns | +0.03 |
+| Flat, Liberty 0.1.3, setup / hold, functional | +0.022 / +0.046 ns | +0.337 / +0.089 ns | 0 |
+| Flat, Liberty 0.1.4, setup / hold, functional | -0.079 / +0.020 ns | +0.279 / +0.064 ns | 0 |
+| Flat, shift mode, slow, `rst_n` to the partitions (0.1.4 / 0.1.3) | +0.152 ns (release 1.0, 0.1.4) | +1.734 / +1.772 ns | 0 |
+| `clk_core` spread, flat, slow | 0.521 ns | 0.300 ns | 0.35 |
 | PHY clock pin against its port flip-flops | +0.086 ns | +0.035 ns | 0.100 |
 | Global routing overflow, top / partition | 20 / 0 | **20** (open) / 0 | 0 |
 | Spare fix of 50 gates and 10 flip-flops, top / partition | 824.2 / 288.3 um | 265.5 / 292.0 um | 300 |
@@ -67,7 +67,7 @@ R12's new layout misses (0.453 ns against 0.35 ns). Both are rows of
 | Fewest spare flip-flops in a group | 0 | 4 | 2 |
 | Floorplan and scan check, both routed levels | not run | every item passes | |
 
-Figures are from R12: sign-off's `report.json` of each level, `make
+Figures are from R13: sign-off's `report.json` of each level, `make
 measure` (cells), `make rel20-flat-report`, `make clock-spread`, `make
 rel20-spare-reach` and `make rel20-floorplan`; release 1.2's from run R6
 and the records it cites. Both dies and the partition's core are release
@@ -76,22 +76,23 @@ and the records it cites. Both dies and the partition's core are release
 
 What changed, each answering a line of run R6's measurement or a report
 (`runs/q5_release_2_0.rst`, `runs/r8_release.rst`, `runs/r10_release.rst`,
-`runs/r12_release.rst`; flow in `flow/release_2_0/`, each setting with its
-reason beside it):
+`runs/r12_release.rst`, `runs/r13_release.rst`; flow in `flow/release_2_0/`,
+each setting with its reason beside it):
 
 - The clock tree is `sg13g2_buf_8` branches and `sg13g2_buf_4` leaves
   without dummy loads, where every tree cell was `sg13g2_buf_16`; the clock
   network took 18.76 of the top's own 42.38 mW and 9.70 of the partition's
-  27.02 mW (R6), and takes 8.93 of 33.74 mW and 4.52 of 21.98 mW (R12).
+  27.02 mW (R6), and takes 8.91 of 33.80 mW and 4.52 of 21.98 mW (R13).
 - At the top a balancing step after the tree aligns clock gates, partition
   pins and far leaves; each repair round on the routed top resizes clock
   drivers, the PHY's clock buffer and the partitions' clock taps on
-  sign-off's extraction; spare flip-flops far from their leaf's driver move
-  to a nearer leaf. In the partition, flip-flops that the tree builder hung
-  on branch nets move onto leaves.
+  sign-off's extraction, and puts a delay element in front of each clock
+  subtree whose flip-flops all arrive early; spare flip-flops far from
+  their leaf's driver move to a nearer leaf. In the partition, flip-flops
+  that the tree builder hung on branch nets move onto leaves.
 - Tie cells are shared by up to eight loads in 60 um tiles (1,418 tie
   cells held one `RESET_B` each at the top, 396 in each partition, in R6;
-  274 and 79 in R12).
+  274 and 79 in R12 and R13).
 - Spare groups are placed before the tree with four flip-flops each, at
   75 um pitch along the north corridor, and with added groups wherever a
   fix would reach beyond 280 um (specification, section 8.4).
@@ -119,17 +120,10 @@ reason beside it):
 
 Open in release 2.0, each in `signoff/pending` and the run record:
 
-- the flat `clk_core` spread: 0.453 ns against 0.35 ns (R12; R10 met it at
-  0.336 ns with the same clock flow). Every top flip-flop but 18 lies
-  within 0.318 ns; the 18 (spare groups g23 to g26 and the core reset
-  synchronizer) hang on four leaves behind one of the balancing step's
-  relays, which is placed on placement parasitics, and the repair rounds
-  on the routed top only speed up late subtrees. No attempt was made
-  after R12;
 - the top's 20 global-routing overflows at the PHY's north edge, where the
   PHY's parallel pins stand at 2.88 um pitch in narrow pockets of its
   obstruction; four attempts left them, and detailed routing ends clean;
-- the parasitics `tool:` row, as in every release, tried again in R12.
+- the parasitics `tool:` row, as in every release, tried again in R13.
 
 `make signoff` builds and signs off release 2.0, with its project checks,
 the flat report with both Liberty revisions, the floorplan and scan check
@@ -353,39 +347,40 @@ every run.
 
 ## Targets and results
 
-Release 2.0, figures of run R12 (commits e5985cf and f5a8a96), with sign-off's
+Release 2.0, figures of run R13 (commit 30d06a6; the partition and the top's
+stages up to routing are run R12's), with sign-off's
 parasitics. Flat figures with the flow platform's Liberty (revision 0.1.3),
 which the flow and sign-off read, and in brackets with the kit's own
 (revision 0.1.4).
 
 | Target | Limit | Measured, release 2.0 | Run |
 |---|---|---|---|
-| Core clock, setup, slow corner with OCV | slack >= +0.10 ns | partition +0.307 ns; top +0.570 ns | R12 |
-| Hold, fast corner | slack >= +0.03 ns | partition +0.079 ns; top +0.080 ns | R12 |
-| AXI4-Lite clock, 61.44 MHz, and its crossings | slack >= 0 | every setup and hold item of both clocks passes; crossings pass | R12 |
-| PHY port, 5.29 ns each way, flat with parasitics | slack >= 0 | +1.657 ns from the PHY, +0.606 ns into it (slow) | R12, project checks |
-| Whole design flat, both levels, three corners, both modes | slack >= 0 | functional setup +0.337 ns (slow), hold +0.080 ns (fast) [0.1.4: +0.314, +0.066]; shift mode, slow: `rst_n` through both reset bypasses into the partitions +1.773 ns [0.1.4: +1.734], the top's part 3.081 ns of its 4.0 ns; all six sessions pass with each revision | R12, `make rel20-flat-report` (in `make signoff`) |
-| `clk_core` spread over all flip-flops, flat, slow | <= 0.35 ns | **0.453 ns** (open; top's own 0.453 ns, 0.318 ns without 18 flip-flops on four early leaves; each partition's 0.135 to 0.137 ns) | R12, `make clock-spread` |
-| PHY clock pin against its interface flops | 100 ps | +35 ps (slow) | R12, `make clock-spread` |
-| Power at the workload | top <= 243.4 mW | 229.71 mW, digital 121.71 mW; partition 21.98 mW | R12 |
-| Top's placed cells, spares aside | <= 21,460 | 21,097 | R12, `make measure` |
-| Partition's cell area, spares aside | <= 227,633 um2 | 215,627 um2 | R12, `make measure` |
-| Global routing overflow | 0 at each level | **20** at the top (open), 0 in the partition | R12 |
-| Latency beyond the programmed delay | <= 23 cycles, fixed | 22 cycles, spread 0 | R12 bench |
-| Loop update overhead | <= 2,000 cycles | 1,280 cycles | R12 bench |
-| REVISION register | 0x00000200, read-only | read in the bench; `equiv` and `rtl` pass against release 2.0's RTL | R12 |
-| `SITE_ENABLE` change | whole timeline values, as `DELAY` | partition bench tests `enable` (56 changes, at least eight at each cycle of the period) and `disabled`, every word compared | R12 bench |
-| Spare cells: fewest flip-flops, nearest group, fix of 50 gates and 10 flip-flops | 2; 150 um; 300 um | 4 at both levels; 106.9 / 132.6 um; 292.0 / 265.5 um (partition / top) | R12, `make rel20-spare-reach` |
-| Partition starting utilisation, die areas | 54%; locked | release 1.2's core and dies: 686,562 and 4,300,937 um2 | R12 |
-| Floorplan and scan targets: channels, corridor, PHY halo and wires, pin sides, orientations, SRAM rows, layers, chains | as specified | every item passes on both routed levels (channels 49.98 um, corridor 40.74 um, 0 wires over the PHY) | R12, `make rel20-floorplan` |
-| Static IR drop, partition / top share | <= 1.0% / 2.0% | 0.085% / 0.983% | R12 |
-| VDDA drop and strap current density | <= 2.0%, DC limit | 0.106% at 70 mA, 0.875 mA/um (own check) | R12, VDDA check |
-| DRC, LVS, slew and capacitance | clean, none over | clean at both levels | R12 |
-| Antenna ratio, strict reading of the kit's deck | <= 200, up to 220 may stand | 4 gates between 200 and 220, none over 220 | R12, strict antenna check |
-| Scan chains | <= 1,000 flip-flops | 13 chains at the top, the longest 788 (partition) and 755 (top); all shift through; spare flip-flops off the chains | R12, scan shift, floorplan check |
-| Mutants caught | top 26 of 30, partition bars | top 26 of 30, control 19 of 20; partition 29 of 30, control 18 of 20 (bar 14) | R12 |
-| Liberty views against flat port timing | within 0.05 ns | partition within 0.002 ns, top within 0.003 ns, at slow, typical and fast, functional and shift mode | R12, hand-off check (f5a8a96) |
-| Cells, partition / top's own (estimates 16,000 / 14,000) | estimate | 12,626 / 17,818 synthesized; 14,618 / 23,203 placed with 648 / 2,106 spare cells | R12 |
+| Core clock, setup, slow corner with OCV | slack >= +0.10 ns | partition +0.307 ns; top +0.529 ns | R13 |
+| Hold, fast corner | slack >= +0.03 ns | partition +0.079 ns; top +0.089 ns | R13 |
+| AXI4-Lite clock, 61.44 MHz, and its crossings | slack >= 0 | every setup and hold item of both clocks passes; crossings pass | R13 |
+| PHY port, 5.29 ns each way, flat with parasitics | slack >= 0 | +1.657 ns from the PHY, +0.605 ns into it (slow) | R13, project checks |
+| Whole design flat, both levels, three corners, both modes | slack >= 0 | functional setup +0.337 ns (slow), hold +0.089 ns (fast) [0.1.4: +0.279, +0.064]; shift mode, slow: `rst_n` through both reset bypasses into the partitions +1.772 ns [0.1.4: +1.734], the top's part 3.081 ns of its 4.0 ns; all six sessions pass with each revision | R13, `make rel20-flat-report` (in `make signoff`) |
+| `clk_core` spread over all flip-flops, flat, slow | <= 0.35 ns | 0.300 ns (top's own 0.300 ns, 2.507 to 2.807 ns; each partition's 0.135 to 0.137 ns) | R13, `make clock-spread` |
+| PHY clock pin against its interface flops | 100 ps | +35 ps (slow) | R13, `make clock-spread` |
+| Power at the workload | top <= 243.4 mW | 229.72 mW, digital 121.72 mW; partition 21.98 mW | R13 |
+| Top's placed cells, spares aside | <= 21,460 | 21,099 | R13, `make measure` |
+| Partition's cell area, spares aside | <= 227,633 um2 | 215,627 um2 | R13, `make measure` |
+| Global routing overflow | 0 at each level | **20** at the top (open), 0 in the partition | R12 (R13 keeps its routing) |
+| Latency beyond the programmed delay | <= 23 cycles, fixed | 22 cycles, spread 0 | R13 bench |
+| Loop update overhead | <= 2,000 cycles | 1,280 cycles | R13 bench |
+| REVISION register | 0x00000200, read-only | read in the bench; `equiv` and `rtl` pass against release 2.0's RTL | R13 |
+| `SITE_ENABLE` change | whole timeline values, as `DELAY` | partition bench tests `enable` (56 changes, at least eight at each cycle of the period) and `disabled`, every word compared | R13 bench |
+| Spare cells: fewest flip-flops, nearest group, fix of 50 gates and 10 flip-flops | 2; 150 um; 300 um | 4 at both levels; 106.9 / 132.6 um; 292.0 / 265.5 um (partition / top) | R13, `make rel20-spare-reach` |
+| Partition starting utilisation, die areas | 54%; locked | release 1.2's core and dies: 686,562 and 4,300,937 um2 | R13 |
+| Floorplan and scan targets: channels, corridor, PHY halo and wires, pin sides, orientations, SRAM rows, layers, chains | as specified | every item passes on both routed levels (channels 49.98 um, corridor 40.74 um, 0 wires over the PHY) | R13, `make rel20-floorplan` |
+| Static IR drop, partition / top share | <= 1.0% / 2.0% | 0.085% / 0.983% | R13 |
+| VDDA drop and strap current density | <= 2.0%, DC limit | 0.106% at 70 mA, 0.875 mA/um (own check) | R13, VDDA check |
+| DRC, LVS, slew and capacitance | clean, none over | clean at both levels | R13 |
+| Antenna ratio, strict reading of the kit's deck | <= 200, up to 220 may stand | 4 gates between 200 and 220, none over 220 | R13, strict antenna check |
+| Scan chains | <= 1,000 flip-flops | 13 chains at the top, the longest 788 (partition) and 755 (top); all shift through; spare flip-flops off the chains | R13, scan shift, floorplan check |
+| Mutants caught | top 26 of 30, partition bars | top 26 of 30, control 19 of 20; partition 29 of 30, control 18 of 20 (bar 14) | R13 |
+| Liberty views against flat port timing | within 0.05 ns | partition within 0.002 ns, top within 0.003 ns, at slow, typical and fast, functional and shift mode | R13, hand-off check |
+| Cells, partition / top's own (estimates 16,000 / 14,000) | estimate | 12,626 / 17,818 synthesized; 14,618 / 23,205 placed with 648 / 2,106 spare cells | R13 |
 
 Release 1.2, figures of run R3 (release 1.2's layout, commit 8c97e2f; the partition is
 release 1.1's), which run R5 (commit 3413765) rebuilt byte for byte with the
@@ -433,25 +428,22 @@ the partition 877.44 x 782.46 um (specification, section 8.2).
 
 ## Open items
 
-- Release 2.0's flat `clk_core` spread: 0.453 ns against 0.35 ns (run R12,
-  `make clock-spread`; `release_2_0.clock_spread` in `signoff/pending`,
-  with its attempts). The 18 earliest top flip-flops (2.365 to 2.381 ns)
-  hang on four leaf buffers behind the balancing step's relay
-  `clock_balance_relay_0` at the west end of the north corridor; without
-  them the spread is 0.318 ns. No attempt was made after R12.
 - Release 2.0's global routing at the top: 20 overflows in the row along
   the PHY's north edge, as in every release (`release_2_0.global_route_overflow`
   in `signoff/pending`, four attempts in release 2.0); detailed routing ends
   clean. The partition routes with none.
-- Release 2.0's flow balances the clock on placement parasitics and then
-  corrects only by cell sizes on the routed top, and only subtrees that are
-  late; routed arrivals moved up to 0.2 ns from the estimate (run R7). The
-  flat spread met its target in R10 (0.336 ns) but not in R7, R8 and R12
-  (0.387, 0.374 and 0.453 ns) with the same flow, so its margin depends on
-  the run.
+- Release 2.0's flow balances the clock on placement parasitics and
+  corrects it on the routed top in two repair rounds, by buffer sizes for
+  late subtrees and by one delay element a round for each early subtree,
+  chosen from four; routed arrivals moved up to 0.2 ns from the estimate
+  (run R7). The flat spread is 0.300 ns in R13. The rounds judge the
+  top's flip-flops against their median and read the partitions' windows
+  only to size their tap buffers, and one routed layout (R13's, on R12's
+  routing) has been through them, so the margin on another layout is not
+  known.
 - The top's sign-off times its 4.0 ns share of the shift-mode reset bound
   through the partition's functional view, whose `rst_n` setup arc
-  (-0.259 ns at the slow corner in R12) widens it; the flat report holds
+  (-0.259 ns at the slow corner in R12's partition, which R13 keeps) widens it; the flat report holds
   the whole bound.
 - Partition mutants 6 and 92 (control) survive in release 2.0's draw, with
   control 102 of R4: each changes a register that legal lane and timeline
@@ -464,7 +456,7 @@ the partition 877.44 x 782.46 um (specification, section 8.2).
   lies on its PHY pin at the die edge, and sign-off's parasitics check
   counts them as unannotated. This stands as a limit of the command (a
   `tool:` row), tried again with signoff 1.6d in R1, R2, R3, R5, R6, R7,
-  R8, R10, R11 and R12 and once more on R3's databases after R3, with the same result; `make
+  R8, R10, R11, R12 and R13 and once more on R3's databases after R3, with the same result; `make
   phy-keepout` checks instead that each port overlaps its PHY pin. It was
   the only reason release 1.1's top was not signed off; release 1.2's top
   is open on one more `tool:` row, `cells_added` (section Release 1.2).
@@ -613,8 +605,10 @@ Other targets:
 | `make flat-report` | flat timing of both levels at slow, typical and fast, each corner and mode in a session of its own, with sign-off's parasitics; `FLAT_CELL_LIB_DIR` picks the standard-cell Liberty (default: the kit's revision 0.1.4); all six sessions run, and the target fails after them if one failed |
 
 To rebuild release 2.0 from committed files alone, from a clean checkout
-with an empty `build/` (as run R12 did, with `NUM_CORES=8`; the thread
-count is pinned, and another count may give another layout):
+with an empty `build/` (as run R12 did at e5985cf, with `NUM_CORES=8`;
+run R13 ran the same command on a copy of R12's build, and only the
+stages whose inputs had changed ran again; the thread count is pinned, and
+another count may give another layout):
 
     make signoff NUM_CORES=8  # release 2.0 at both levels, sign-off of each, project checks, flat report, floorplan check, clock spread, spare reach
     make handoff              # hand-off views of both modes and their check
