@@ -179,4 +179,6 @@ copy of R12's build, from the top's repair rounds on (every earlier stage
 has R12's inputs), with every step passing, the hand-off and
 ``--release`` at each level. The flat clock spread is 0.300 ns. The
 partition is signed off; the top is open on the parasitics ``tool:`` row
-and on its 20 global-routing overflows, R12's routing.
+and on its 20 global-routing overflows, R12's routing. Run C13, the same
+command at 30d06a6 from an empty build folder, gave the same databases
+byte for byte and the same figures.

@@ -55,7 +55,7 @@ Every step passed. The hand-off check passes: both levels' Liberty within
 0.003 ns of flat port timing at three corners in both modes, and every
 damaged copy fails.
 
-Excerpts: ``r13_make_signoff.txt``, ``r13_flat_report.txt``,
+Excerpts: ``r13_make_signoff.txt``, ``c13_make_signoff.txt`` (section 7), ``r13_flat_report.txt``,
 ``r13_handoff_check.txt``, ``r13_release_site_signoff.txt``,
 ``r13_release_top_signoff.txt``; picture ``r13_ulta_top.png``, rendered
 from R13's GDS by ``scripts/layout_png.py``. The partition is R12's
@@ -201,10 +201,21 @@ checks pass.
 7. Other runs of this session
 =============================
 
-Run C13, ``make signoff NUM_CORES=8`` at 30d06a6 in a clean checkout with
-an empty build folder, was started at 03:53 UTC, beside R13, to rebuild
-the release from committed files alone. It had not ended when this record
-was written.
+Run C13 rebuilt the release from committed files alone: ``make signoff
+NUM_CORES=8`` at 30d06a6 in a clean checkout (``/work/c13``) with an empty
+build folder, 03:25 to 05:55 UTC beside R13, exit 0 with every step
+passing (``c13_make_signoff.txt``). Its routed partition, its routed top
+before the repair rounds and the top after each round
+(``6_final.odb`` of ``release_2_0``, ``release_2_0_eco`` and
+``release_2_0_eco2``) equal R13's byte for byte, and so does the
+partition's routed database; the top's final GDS differs from R13's only
+in the date stamps of its library and structure headers (read record by
+record). Every figure of both levels' ``report.json`` is R13's, and its
+``--record`` wrote the same ``runs/signoff.csv``. R12's routing, which R13
+started from, is therefore what the committed files give.
+
+CI (``.ci/run`` in a clean clone with an empty HOME) passed at 65ba824,
+the commit that carries this record's first version, in 19.9 minutes.
 
 8. Not run
 ==========

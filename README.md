@@ -33,9 +33,11 @@ top's two repair rounds and every later step, and passed every step; then
 `make handoff`, whose check passes (both levels' Liberty within 0.003 ns
 of flat port timing at three corners in both modes), and `signoff run
 --release` at each level. Every stage before the repair rounds has the
-inputs that run R12 built from an empty build folder at e5985cf. The
-commits after 30d06a6 change documents, run records, the pending list and
-`runs/signoff.csv`.
+inputs that run R12 built from an empty build folder at e5985cf, and run
+C13, the same `make signoff` at 30d06a6 in a clean checkout with an empty
+build folder, gave R13's databases byte for byte, with every step passing
+and the same figures. The commits after 30d06a6 change documents, run
+records, the pending list and `runs/signoff.csv`.
 
 | Level | `signoff run --record` | `signoff run --release` |
 |---|---|---|
@@ -139,8 +141,8 @@ with the verdicts of section Release 1.2. At later commits their
 partition floorplan stage reruns (`ULTA_SITE_CORE`, from 342445a), and
 from ea03e29 their partition's flow and sign-off read release 2.0's
 partition constraints. CI (`.ci/run` in a clean clone with an empty HOME)
-passed at commit e5985cf in 22.6 minutes and at 23229dc (documents and
-run records) in 22.2 minutes; the later commit changes only this line.
+passed at commit 65ba824 (release 2.0's records of run R13) in 19.9
+minutes; the later commits change only documents and run records.
 
 ## Release 1.2
 
@@ -605,10 +607,9 @@ Other targets:
 | `make flat-report` | flat timing of both levels at slow, typical and fast, each corner and mode in a session of its own, with sign-off's parasitics; `FLAT_CELL_LIB_DIR` picks the standard-cell Liberty (default: the kit's revision 0.1.4); all six sessions run, and the target fails after them if one failed |
 
 To rebuild release 2.0 from committed files alone, from a clean checkout
-with an empty `build/` (as run R12 did at e5985cf, with `NUM_CORES=8`;
-run R13 ran the same command on a copy of R12's build, and only the
-stages whose inputs had changed ran again; the thread count is pinned, and
-another count may give another layout):
+with an empty `build/` (as run C13 did at 30d06a6, with `NUM_CORES=8`,
+in 150 minutes; the thread count is pinned, and another count may give
+another layout):
 
     make signoff NUM_CORES=8  # release 2.0 at both levels, sign-off of each, project checks, flat report, floorplan check, clock spread, spare reach
     make handoff              # hand-off views of both modes and their check
