@@ -16,10 +16,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
-# Metal5 stripes stay 1.6 um wide and start 10 um up. Wider ones, or ones at
-# half the pitch, cost the rails beside them their stacked vias to TopMetal1
-# (PDN-0179, unrepaired channels).
-add_pdn_stripe -grid core -layer Metal5 -width 1.6 -pitch 75.6 -offset 10.0
+# Metal5 stripes stay 1.6 um wide, centred between two rails. Wider ones, or
+# ones at half the pitch, cost the rails beside them their stacked vias to
+# TopMetal1 (PDN-0179, unrepaired channels). Placed 0.55 um higher, a stripe
+# lies 0.23 um from a rail's via stack, under the 0.24 um that rule M5.e sets
+# beside a wide line, and pdngen does not check that rule.
+add_pdn_stripe -grid core -layer Metal5 -width 1.6 -pitch 75.6 -offset 9.45
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
