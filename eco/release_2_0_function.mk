@@ -10,7 +10,7 @@ REL20_FUNCTION_TOP_CONFIG  := signoff/ulta_top_2_0.toml
 
 .PHONY: rel20-sources rel20-bench rel20-site-bench rel20-top-bench rel20-coverage rel20-site-coverage \
         rel20-top-coverage rel20-mutants rel20-site-mutants rel20-top-mutants rel20-xcheck rel20-faults \
-        rel20-revision-faults
+        rel20-revision-faults rel20-function-faults
 
 # ----------------------------------------------------------------------------
 # Release 2.0 sources, patched from release 1.2's copy
@@ -92,42 +92,53 @@ rel20-xcheck: rel20-sources
 	@echo "rel20-xcheck: release 2.0 RTL passes, damaged copy fails"
 
 # ----------------------------------------------------------------------------
-# LOCK_LOST and REVISION faults
+# LOCK_LOST, REVISION and function faults
 # ----------------------------------------------------------------------------
 
-# Each fault is made in a copy of the patched register file, and the top
-# bench must fail on it. The two REVISION faults among the LOCK_LOST ones
-# edit release 1.2's minor number, which release 2.0 no longer holds, so
-# release 2.0 has REVISION faults of its own.
+# Each fault is made in a copy of one patched RTL file, and the top bench
+# must fail on it. The two REVISION faults among the LOCK_LOST ones edit
+# release 1.2's minor number, which release 2.0 no longer holds, so release
+# 2.0 has REVISION faults of its own. A function fault stands in a folder
+# named after the RTL file it edits; the other faults edit the register file.
 REL20_FAULTS          := $(filter-out tests/cases/lock_lost_faults/revision_%,$(sort $(wildcard tests/cases/lock_lost_faults/*.sed)))
 REL20_REVISION_FAULTS := $(sort $(wildcard tests/cases/rel20_revision_faults/*.sed))
-REL20_FAULT_FILES     := $(REL20_FAULTS) $(REL20_REVISION_FAULTS)
+REL20_FUNCTION_FAULTS := $(sort $(wildcard tests/cases/rel20_function_faults/*/*.sed))
+REL20_FAULT_FILES     := $(REL20_FAULTS) $(REL20_REVISION_FAULTS) $(REL20_FUNCTION_FAULTS)
 REL20_FAULT_BUILD     := $(REL20_SOURCES)/faults
 REL20_FAULT_CORES     := $(shell echo $$(( ($(NUM_CORES) + 2) / 3 )))
 REL20_REGFILE         := $(REL20_SOURCES)/rtl/ulta_regfile.sv
 
-# Both sets in one pass keep all three slots busy, since each bench spends
+rel20_fault_rtl = $(if $(filter tests/cases/rel20_function_faults/%,$1),$(REL20_SOURCES)/rtl/$(notdir $(patsubst %/,%,$(dir $1))).sv,$(REL20_REGFILE))
+
+# All sets in one pass keep all three slots busy, since each bench spends
 # most of its time compiling
 rel20-faults: rel20-sources
 	@test -n "$(REL20_FAULTS)" || { echo "rel20-faults: no LOCK_LOST faults listed"; exit 1; }
 	@test -n "$(REL20_REVISION_FAULTS)" || { echo "rel20-faults: no REVISION faults listed"; exit 1; }
+	@test -n "$(REL20_FUNCTION_FAULTS)" || { echo "rel20-faults: no function faults listed"; exit 1; }
 	$(MAKE) --no-print-directory -j 3 $(addprefix rel20-fault-,$(basename $(notdir $(REL20_FAULT_FILES))))
 
 rel20-revision-faults: rel20-sources
 	@test -n "$(REL20_REVISION_FAULTS)" || { echo "rel20-revision-faults: no faults listed"; exit 1; }
 	$(MAKE) --no-print-directory -j 3 $(addprefix rel20-fault-,$(basename $(notdir $(REL20_REVISION_FAULTS))))
 
+rel20-function-faults: rel20-sources
+	@test -n "$(REL20_FUNCTION_FAULTS)" || { echo "rel20-function-faults: no faults listed"; exit 1; }
+	$(MAKE) --no-print-directory -j 3 $(addprefix rel20-fault-,$(basename $(notdir $(REL20_FUNCTION_FAULTS))))
+
 # One fault. Three run side by side, each bench on its own share of cores.
 rel20-fault-%: rel20-sources
 	@fault="$(filter %/$*.sed,$(REL20_FAULT_FILES))"; dir=$(REL20_FAULT_BUILD)/$*; \
 	test $(words $(filter %/$*.sed,$(REL20_FAULT_FILES))) -eq 1 || { echo "$*: not exactly one fault of this name"; exit 1; }; \
+	rtl="$(call rel20_fault_rtl,$(filter %/$*.sed,$(REL20_FAULT_FILES)))"; copy=$$dir/$$(basename $$rtl); \
+	test -f $$rtl || { echo "$*: no RTL file $$rtl"; exit 1; }; \
 	rm -rf $$dir && mkdir -p $$dir || exit 1; \
-	sed -f $$fault $(REL20_REGFILE) > $$dir/ulta_regfile.sv || exit 1; \
-	! cmp -s $(REL20_REGFILE) $$dir/ulta_regfile.sv || { echo "$*: the fault changes nothing"; exit 1; }; \
+	sed -f $$fault $$rtl > $$copy || exit 1; \
+	! cmp -s $$rtl $$copy || { echo "$*: the fault changes nothing"; exit 1; }; \
 	$(PYTHON) -c "import json,sys; d=json.load(open('$(REL20_FUNCTION_TOP_DESIGN)')); \
-	  d['files']=[sys.argv[1] if f=='$(REL20_REGFILE)' else f for f in d['files']]; \
-	  json.dump(d, open(sys.argv[2], 'w'), indent=2)" $$dir/ulta_regfile.sv $$dir/design.json || exit 1; \
-	grep -q "$$dir/ulta_regfile.sv" $$dir/design.json || { echo "$*: design file not redirected"; exit 1; }; \
+	  d['files']=[sys.argv[2] if f==sys.argv[1] else f for f in d['files']]; \
+	  json.dump(d, open(sys.argv[3], 'w'), indent=2)" $$rtl $$copy $$dir/design.json || exit 1; \
+	grep -q "$$copy" $$dir/design.json || { echo "$*: design file not redirected"; exit 1; }; \
 	sed 's|^design *=.*|design   = "'$$dir'/design.json"|' $(REL20_FUNCTION_TOP_CONFIG) > $$dir/config.toml; \
 	grep -q "^design *= \"$$dir/design.json\"" $$dir/config.toml || { echo "$*: configuration not redirected"; exit 1; }; \
 	if $(SIGNOFF) run $$dir/config.toml --only bench -j $(REL20_FAULT_CORES) --out $$dir/out > $$dir/signoff.log 2>&1; then \

@@ -587,6 +587,7 @@ Other targets:
 | `make signoff` | release 2.0 at both levels from the sources, the top's two repair rounds, `signoff --record` at each level, the project checks, `rel20-flat-report`, `rel20-floorplan`, `clock-spread` and `rel20-spare-reach` |
 | `make rel20-site-place` ... `rel20-site-views`, `rel20-top-synth` ... `rel20-top-eco-gds` | release 2.0's stages at each level (`flow/release_2_0/`) |
 | `make rel20-bench`, `rel20-coverage`, `rel20-mutants`, `rel20-xcheck`, `rel20-faults`, `rel20-early` | release 2.0's function checks and early checks (CI) |
+| `make rel20-revision-faults`, `rel20-function-faults` | release 2.0's REVISION faults in copies of its register file, and its function faults in copies of the RTL file that each one's folder names, on each of which the release 2.0 bench must fail; `rel20-faults` runs these and eight LOCK_LOST faults (CI) |
 | `make clock-spread` | flat `clk_core` arrival over all flip-flops of both levels at the slow corner, against 0.35 ns, and the PHY clock pin against its port flip-flops; a partition whose register tree starts at a delay cell must fail |
 | `make rel20-spare-reach` | spare groups of both levels: fewest flip-flops, nearest group and the reach of a fix of 50 gates and 10 flip-flops; a fix of 200 flip-flops must fail |
 | `make measure` | cells by kind and sign-off's power by group and unit of one release's layouts (release 1.2's by default; release 2.0's by the `MEASURE_*` variables, `runs/r8_release.rst`); an unplaced database and a cut instance list must fail |
