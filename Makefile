@@ -225,9 +225,9 @@ CELL_LEF     := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 STA          ?= sta
 OPENROAD     ?= openroad
 
-.PHONY: project-checks flat-timing vdda-check phy-keepout scan-shift antenna-strict
+.PHONY: project-checks flat-timing vdda-check phy-keepout scan-shift antenna-strict wide-space
 
-project-checks: flat-timing vdda-check phy-keepout scan-shift antenna-strict
+project-checks: flat-timing vdda-check phy-keepout scan-shift antenna-strict wide-space
 
 # Each level's netlist is written from its database, as the hand-off writes
 # it, because the flow's own netlists leave out the antenna diodes that the
@@ -383,6 +383,24 @@ antenna-strict:
 	  { cat $(ANTENNA_BUILD)/verdict.txt; exit 1; }
 	cat $(ANTENNA_BUILD)/verdict.txt
 	@echo "antenna-strict: top passes, damaged report fails"
+
+# Wide-line spacing of Metal1 to Metal5 (M1.e, M1.f, Mn.e, Mn.f) with
+# shielding off, on each level's GDS. The damaged layout, a via stack pad
+# 0.23 um from a Metal5 stripe, must fail on M5.e.
+WIDE_SPACE_BUILD   := $(CHECKS_BUILD)/wide_space
+WIDE_SPACE_DAMAGED := tests/cases/wide_space_damaged
+wide-space:
+	@mkdir -p $(WIDE_SPACE_BUILD)
+	python3 $(WIDE_SPACE_DAMAGED)/damaged_gds.py $(WIDE_SPACE_BUILD)/damaged.gds
+	! python3 scripts/wide_space.py $(WIDE_SPACE_BUILD)/damaged.gds --top m5e_damaged > $(WIDE_SPACE_BUILD)/damaged.log 2>&1
+	grep -q "^FAIL  M5.e at (10.00, 1.72), space 0.230 um" $(WIDE_SPACE_BUILD)/damaged.log
+	grep -q "^WIDE SPACE FAIL: 1 markers" $(WIDE_SPACE_BUILD)/damaged.log
+	python3 scripts/wide_space.py $(SITE_FINAL)/6_final.gds --top ulta_site > $(WIDE_SPACE_BUILD)/ulta_site.txt || \
+	  { cat $(WIDE_SPACE_BUILD)/ulta_site.txt; exit 1; }
+	python3 scripts/wide_space.py $(TOP_FINAL)/6_final.gds --top ulta_top > $(WIDE_SPACE_BUILD)/ulta_top.txt || \
+	  { cat $(WIDE_SPACE_BUILD)/ulta_top.txt; exit 1; }
+	grep -H "^WIDE SPACE" $(WIDE_SPACE_BUILD)/ulta_site.txt $(WIDE_SPACE_BUILD)/ulta_top.txt
+	@echo "wide-space: both levels pass, damaged layout fails"
 
 # ----------------------------------------------------------------------------
 # Early checks of the top, before the partition is routed
