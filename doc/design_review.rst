@@ -255,3 +255,13 @@ the same form as the findings above.
      - high
      - The top keeps 4.0 ns up to each partition's ``rst_n`` pin and the partition 4.138 ns behind it, each bound in its own shift constraints; the partition's flow leaves ``scan_mode`` free so that it times the bypass; the scan ports' budgets allow for the top's buffers (partition budgets, sections 1 and 2)
      - sign-off's slack check in shift mode at both levels; make rel20-flat-report with both Liberty revisions, run by make signoff (run R12: +1.734 ns with Liberty 0.1.4, +1.773 ns with 0.1.3)
+   * - E14
+     - Each 1.6 um Metal5 stripe of the partition's grid lies 0.23 um from the Metal5 pad of a rail's stacked via to TopMetal1 over a 1.93 um run, under the 0.24 um of rule M5.e beside a wide line: 165 places in the partition of commit b142e71. pdngen checks only the 0.21 um minimum, and the kit's deck runs M5.e with shielding on, in which the wide pad shields its own edge, so neither that deck nor sign-off's DRC marks them
+     - high
+     - The stripes lie midway between two rails, 0.78 um from the nearest via stack (flow/ulta_site/pdn.tcl)
+     - make wide-space on both levels' GDS, run by make signoff, with a damaged layout that must fail on M5.e (run R14: no marker at either level; 165 on b142e71's partition)
+   * - E15
+     - A start pass of the correlator that reads site 0 one sample late makes site 1's lag -16 sum equal to its lag -15 sum, and no bench run puts site 1's peak near lag -16, so the fault passes every test although OFFSET and DELAY show it
+     - medium
+     - The top bench's edge run moves site 1 to lag -15 for a second update, which must be acquired, not flagged at the edge (delay 71.2000 to 70.2001 against the reference model)
+     - release 2.0 top bench run edge; make rel20-faults, in CI, applies the fault to a copy of the correlator and requires the bench to fail

@@ -61,6 +61,8 @@ R12     ulta_site   PASS (19)        +0.307     0         +0.079      0         
 R12     ulta_top    OPEN (19)        +0.570     0         +0.080      20 (2)     0           3,662,807     r12_release.rst
 R13     ulta_site   PASS (20)        +0.307     0         +0.079      0          0           227,471       r13_release.rst
 R13     ulta_top    OPEN (20)        +0.529     0         +0.089      20 (2)     0           3,662,829     r13_release.rst
+R14     ulta_site   PASS (21)        +0.307     0         +0.079      0          0           227,471       r14_release.rst
+R14     ulta_top    OPEN (21)        +0.393     0         +0.092      20 (2)     0           3,662,958     r14_release.rst
 ======  ==========  ===============  =========  ========  ==========  =========  ==========  ============  ===============================
 
 (1) Before the clock tree and before hold repair, with ideal clocks.
@@ -182,3 +184,13 @@ partition is signed off; the top is open on the parasitics ``tool:`` row
 and on its 20 global-routing overflows, R12's routing. Run C13, the same
 command at 30d06a6 from an empty build folder, gave the same databases
 byte for byte and the same figures.
+
+(21) R14 is the run of release 2.0 at commit 3cf6650, whose partition
+grid keeps its Metal5 stripes 0.78 um from the rails' via stacks (0.23 um
+before, 165 places under rule M5.e): both levels from an empty build
+folder, ``make signoff`` with every step passing (its stages built by a
+first start with the same flow, stopped in the partition's sign-off), the
+hand-off and ``--release`` at each level. ``make wide-space`` finds no
+marker at either level. The flat clock spread is 0.223 ns. The partition
+is signed off; the top is open on the parasitics ``tool:`` row and on its
+20 global-routing overflows.

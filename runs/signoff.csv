@@ -20,14 +20,14 @@ ulta_site-release_2_0,core_area_um2,651344
 ulta_site-release_2_0,die_area_um2,686562
 ulta_site-release_2_0,excepted_endpoints,2360
 ulta_site-release_2_0,exceptions,5
-ulta_site-release_2_0,hold_slack_ns,0.078845
+ulta_site-release_2_0,hold_slack_ns,0.078971
 ulta_site-release_2_0,max_delays_ns,4.138
 ulta_site-release_2_0,period_ns,8.138
-ulta_site-release_2_0,power_mw,21.9785
-ulta_site-release_2_0,setup_slack_ns,0.306685
+ulta_site-release_2_0,power_mw,21.9834
+ulta_site-release_2_0,setup_slack_ns,0.306993
 ulta_site-release_2_0,synth_cells,12626
 ulta_site-release_2_0,timed_endpoints,8862
-ulta_site-release_2_0,wire_length_um,528238
+ulta_site-release_2_0,wire_length_um,528318
 ulta_top,bench_corr_lanes,1
 ulta_top,bench_cycles,59049
 ulta_top,bench_latency_cycles,22
@@ -70,18 +70,18 @@ ulta_top-release_2_0,bench_corr_lanes,1
 ulta_top-release_2_0,bench_cycles,59049
 ulta_top-release_2_0,bench_latency_cycles,22
 ulta_top-release_2_0,bench_update_cycles,26624
-ulta_top-release_2_0,cell_area_um2,403628
+ulta_top-release_2_0,cell_area_um2,403757
 ulta_top-release_2_0,core_area_um2,4.23023e+06
 ulta_top-release_2_0,die_area_um2,4.30094e+06
 ulta_top-release_2_0,excepted_endpoints,4618
 ulta_top-release_2_0,exceptions,17
-ulta_top-release_2_0,hold_slack_ns,0.089241
+ulta_top-release_2_0,hold_slack_ns,0.092172
 ulta_top-release_2_0,latency_spread_cycles,0
 ulta_top-release_2_0,loop_overhead_cycles,1280
 ulta_top-release_2_0,max_delays_ns,12.138
 ulta_top-release_2_0,period_ns,8.138
-ulta_top-release_2_0,power_mw,229.717
-ulta_top-release_2_0,setup_slack_ns,0.529154
+ulta_top-release_2_0,power_mw,229.572
+ulta_top-release_2_0,setup_slack_ns,0.392652
 ulta_top-release_2_0,synth_cells,17818
 ulta_top-release_2_0,timed_endpoints,17190
-ulta_top-release_2_0,wire_length_um,1.65776e+06
+ulta_top-release_2_0,wire_length_um,1.654e+06
