@@ -193,4 +193,6 @@ first start with the same flow, stopped in the partition's sign-off), the
 hand-off and ``--release`` at each level. ``make wide-space`` finds no
 marker at either level. The flat clock spread is 0.223 ns. The partition
 is signed off; the top is open on the parasitics ``tool:`` row and on its
-20 global-routing overflows.
+20 global-routing overflows. Run C14, the same command at 3cf6650 from an
+empty build folder, gave the same databases byte for byte and the same
+figures.

@@ -210,9 +210,25 @@ LVS checks pass. No attempt was made on it in this run.
 8. Other runs of this session
 =============================
 
-Run C14, ``make signoff NUM_CORES=8`` at 3cf6650 in a clean checkout
-(``/work/c14``) with an empty build folder, started at 03:22 UTC beside
-R14, was still running when this version of the record was written.
+Run C14 rebuilt the release from committed files alone: ``make signoff
+NUM_CORES=8`` at 3cf6650 in a clean checkout (``/work/c14``) with an empty
+build folder, 03:22 to 05:16 UTC beside R14, exit 0 with every step
+passing (``c14_make_signoff.txt``). Its routed partition and its
+floorplan, the partition's views, the routed top before the repair
+rounds and the top after each round (``6_final.odb`` of ``release_2_0``,
+``release_2_0_eco`` and ``release_2_0_eco2``) equal R14's byte for byte.
+Both GDS files differ from R14's only in the date stamps of their library
+and structure headers (read record by record). Its ``--record`` wrote
+the same ``runs/signoff.csv``, and its flat report's whole-design lines,
+clock spread and wide-space verdicts are R14's.
+
+CI (``.ci/run`` in a clean clone with an empty HOME) passed at cef7944,
+the commit that carries this record's first version, in 19.3 minutes,
+with the new fault in ``make rel20-faults``.
+
+The partition of b142e71 was rebuilt with ``make rel20-site-gds
+NUM_CORES=4`` in a checkout of that commit (02:23 to 02:33 UTC), to run
+``scripts/wide_space.py`` and the kit's ``metaln`` table on it.
 
 9. Not run
 ==========

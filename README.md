@@ -35,8 +35,11 @@ stage's input, reused every stage and ran sign-off and every later step
 (03:22 to 04:20 UTC, every step passed); then `make handoff`, whose check
 passes (both levels' Liberty within 0.003 ns of flat port timing at three
 corners in both modes), `make measure` and `signoff run --release` at each
-level. The commits after 3cf6650 change documents, run records and
-`runs/signoff.csv`.
+level. Run C14, the same `make signoff` at 3cf6650 in a clean checkout
+with an empty build folder (03:22 to 05:16 UTC, every step passed), gave
+R14's databases byte for byte, its GDS files apart from their date stamps,
+and the same figures. The commits after 3cf6650 change documents, run
+records and `runs/signoff.csv`.
 
 | Level | `signoff run --record` | `signoff run --release` |
 |---|---|---|
@@ -152,7 +155,7 @@ partition floorplan stage reruns (`ULTA_SITE_CORE`, from 342445a), and
 from ea03e29 their partition's flow and sign-off read release 2.0's
 partition constraints, and from 1290fa6 their partition grid is release
 2.0's. CI (`.ci/run` in a clean clone with an empty HOME)
-passed at commit 65ba824 (release 2.0's records of run R13) in 19.9
+passed at commit cef7944 (release 2.0's records of run R14) in 19.3
 minutes; the later commits change only documents and run records.
 
 ## Release 1.2
