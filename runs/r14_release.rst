@@ -104,8 +104,11 @@ and none lies between two SRAM shapes. The kit's deck (``run_drc.py
 R14's partition GDS (main and extra rules, density left out, four cores,
 22 minutes), the kit's deck marks one rule, ``metal1_pin_Offgrid``, with
 512 pin shapes, all inside the kit's SRAM cell
-``RM_IHPSG13_1P_512x32_c2_bm_bist``. The top's GDS was not run through
-the full deck.
+``RM_IHPSG13_1P_512x32_c2_bm_bist``. On R14's top GDS the deck's main
+rules (extra rules and density left out, three cores, 04:53 to 05:19
+UTC) mark the same rule alone, with 4,608 pin shapes, all inside the
+kit's SRAMs: 4,096 inside the partitions' eight 512x32 SRAMs and 512 in
+the cell ``RM_IHPSG13_1P_256x32_c2_bm_bist`` of the four capture SRAMs.
 
 4. The clock spread
 ===================
@@ -236,6 +239,6 @@ NUM_CORES=4`` in a checkout of that commit (02:23 to 02:33 UTC), to run
 - ``make signoff-1.2``, ``signoff-1.1``, ``signoff-1.0`` and ``make
   function-1x`` were not run; releases 1.0 to 1.2 run at commit 3f401c8,
   whose partition grid has the earlier stripes.
-- The kit's full deck was not run on the top's GDS.
+- The kit's extra rules were not run on the top's GDS.
 - No attempt was made on the top's global routing overflow in this
   session.

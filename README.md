@@ -463,8 +463,12 @@ the partition 877.44 x 782.46 um (specification, section 8.2).
   on R14's partition GDS (main and extra rules, density left out, 22
   minutes on four cores, not part of `make signoff`): its one rule with
   markers is `metal1_pin_Offgrid`, 512 pin shapes, all inside the kit's
-  SRAM cell `RM_IHPSG13_1P_512x32_c2_bm_bist`. The top's GDS was not run
-  through the full deck.
+  SRAM cell `RM_IHPSG13_1P_512x32_c2_bm_bist`. On the top's GDS the
+  deck's main rules (extra rules and density left out, 25 minutes on three
+  cores) mark the same rule alone, 4,608 pin shapes, all inside the kit's
+  SRAMs: 4,096 in the partitions' eight 512x32 SRAMs and 512 in the cell
+  `RM_IHPSG13_1P_256x32_c2_bm_bist` of the four capture SRAMs. The extra
+  rules were not run on the top.
 - Releases 1.0 to 1.2, built at commit 3f401c8, keep the earlier partition
   grid, whose Metal5 stripes stand 0.23 um from the rails' via stacks, so
   their partitions carry the same M5.e places as b142e71's (by the same
